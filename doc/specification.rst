@@ -1,0 +1,188 @@
+Gambrel-JF specification
+========================
+
+Gambrel-JF finds jets in heavy-ion collisions for a Level-1 calorimeter
+trigger. Each event is a map of 72 phi bins by 32 eta rings of 10-bit tower
+ET with a 0.5 GeV LSB. The block fits the flow-modulated underlying event,
+subtracts it, finds seeds, refits the background with the seeded regions
+excluded, subtracts again and reports the 12 highest jets. It is the chip's
+only processing core, implemented flat in ASAP7 with a 1.403 GHz core clock.
+Four chips take events in turn, so each chip receives at most one event every
+140 core cycles.
+
+This document fixes every bit that verification compares. The C model in
+``model/`` implements the function section exactly, and the testbench checks
+the RTL against it.
+
+Event map
+---------
+
+An event arrives as 64 half-ring rows on 64 consecutive core cycles. Row
+``2k`` carries ring ``k``, phi bins 0 to 35, and row ``2k+1`` carries ring
+``k``, phi bins 36 to 71. Lane ``l`` of ``tower_et`` (bits ``10l+9`` to
+``10l``) holds bin ``l`` in even rows and bin ``l+36`` in odd rows.
+
+In the formulas below, ``t(k,p)`` is the raw tower ET of ring ``k`` (0 to 31)
+and phi bin ``p`` (0 to 71). Phi is circular, so ``p+1`` and ``p-1`` are taken
+modulo 72. Eta is not circular.
+
+Arithmetic rules
+----------------
+
+Every sum below is computed exactly in the width given, which is large enough
+that no saturation can occur, and is saturated at most once at the end. Where
+a result is rounded, the rounding is half up (add half an LSB, then take the
+floor). Division truncates toward zero. ``floor(x / 2^n)`` of a signed value is
+an arithmetic shift right by ``n``.
+
+================================  ==========  ================================
+Quantity                          Width       Format
+================================  ==========  ================================
+Tower ET ``t``, subtracted ``s``  10          unsigned integer
+Column sum ``C(p)``               15          unsigned integer
+Ring total ``R(k)``               17          unsigned integer
+Ring count ``N(k)``               7           unsigned integer, 0 to 72
+Event total ``E``                 22          unsigned integer
+Trigonometric entry ``T_j(p)``    12          signed integer, scale 2047
+Fourier sum ``Q_j``               35          signed integer
+Coefficient ``a_j``               12          signed integer, scale 2048
+Modulation ``m(p)``               10          unsigned, 9 fractional bits
+Density ``rho(k)``                12          unsigned, 2 fractional bits
+Jet ET                            14          unsigned integer, saturating
+================================  ==========  ================================
+
+Background fit
+--------------
+
+A background is computed from the raw map and an exclusion mask ``M(k,p)``
+(1 excludes the tower). The fit uses ``M = 0`` everywhere, and the refit uses
+the mask defined in `Exclusion mask`_.
+
+.. code-block:: text
+
+   C(p) = sum over k of t(k,p) * (1 - M(k,p))
+   R(k) = sum over p of t(k,p) * (1 - M(k,p))
+   N(k) = sum over p of (1 - M(k,p))
+   E    = sum over p of C(p)
+
+The trigonometric table holds four entries for every bin, with the bin centre
+``theta(p) = 2 * pi * (p + 0.5) / 72``:
+
+.. code-block:: text
+
+   T_c2(p) = round(2047 * cos(2 * theta(p)))
+   T_s2(p) = round(2047 * sin(2 * theta(p)))
+   T_c3(p) = round(2047 * cos(3 * theta(p)))
+   T_s3(p) = round(2047 * sin(3 * theta(p)))
+
+Here ``round`` is to the nearest integer, halves away from zero, evaluated in
+double precision. The table is a constant of the design.
+``scripts/trig_table.tcl`` writes it into ``rtl/trig_table.v``, and the model
+computes the same values.
+
+The Fourier sums and the coefficients are, for ``j`` in ``c2, s2, c3, s3``:
+
+.. code-block:: text
+
+   Q_j = sum over p of C(p) * T_j(p)
+   a_j = Q_j / E          (truncated toward zero; 0 when E = 0)
+
+Because ``|T_j| <= 2047``, ``|a_j| <= 2047`` always fits 12 signed bits.
+
+The modulation factor of each bin, in units of 1/512, is
+
+.. code-block:: text
+
+   S(p) = a_c2 * T_c2(p) + a_s2 * T_s2(p) + a_c3 * T_c3(p) + a_s3 * T_s3(p)
+   m(p) = clamp(512 + floor((S(p) + 2048) / 4096), 0, 1023)
+
+This is ``1 + 2 * sum of (a_j / 2048) * (T_j / 2048)`` rounded half up to 9
+fractional bits. When the event's ``flow_enable`` setting is 0, ``m(p) = 512``
+for every bin.
+
+The density of each ring, in units of 1/4, is
+
+.. code-block:: text
+
+   rho(k) = floor(4 * R(k) / N(k))        (0 when N(k) = 0)
+
+Its largest value is 4092, so it fits 12 bits.
+
+Subtraction
+-----------
+
+With a background ``(rho, m)``, the subtracted tower is
+
+.. code-block:: text
+
+   b(k,p) = floor((rho(k) * m(p) + 1024) / 2048)
+   s(k,p) = max(0, t(k,p) - b(k,p))
+
+The product ``rho * m`` is at most 4,186,116 (22 bits) and ``b`` at most 2044.
+
+Seeds
+-----
+
+A tower is a seed of a subtracted map ``s`` at threshold ``h`` when
+``s(k,p) > h`` and, for each of its eight neighbours ``(k+dk, p+dp)`` with
+``k+dk`` inside 0 to 31:
+
+* ``s(k,p) > s(k+dk, p+dp)`` when ``dk = -1``, or when ``dk = 0`` and
+  ``dp = -1``;
+* ``s(k,p) >= s(k+dk, p+dp)`` otherwise.
+
+Neighbours beyond ring 0 or ring 31 do not exist and impose nothing. The
+asymmetric comparison breaks every tie, so two adjacent towers are never both
+seeds. On a plateau the tower with the lower ring wins, and within a ring the
+tower at the lower phi wins, with bin 71 counting as lower than bin 0.
+
+Exclusion mask
+--------------
+
+The exclusion mask is the 5x5 dilation of the pass-2 seeds, clipped at the
+eta edges and wrapped in phi:
+
+.. code-block:: text
+
+   M(k,p) = mask_enable and (there is a pass-2 seed at (k', p') with
+            |k - k'| <= 2 and circular distance (p, p') <= 2)
+
+The circular distance is ``min(|p - p'|, 72 - |p - p'|)``. When the event's
+``mask_enable`` setting is 0, the mask is empty and the refit equals the fit.
+
+Passes
+------
+
+For each event:
+
+1. The fit computes ``(rho1, m1)`` from the raw map with ``M = 0``.
+2. Pass 2 subtracts ``(rho1, m1)`` to give ``s2``, finds the seeds of ``s2``
+   at ``mask_threshold`` and dilates them into ``M``.
+3. The refit computes ``(rho2, m2)`` from the raw map with that ``M``.
+4. Pass 3 subtracts ``(rho2, m2)`` to give ``s3`` and finds the final seeds of
+   ``s3`` at ``jet_threshold``.
+
+Jets
+----
+
+The jet at a final seed ``(k,p)`` has
+
+.. code-block:: text
+
+   ET = min(16383, sum over dk in -2..2 with k+dk in 0..31,
+                    sum over dp in -2..2 of s3(k+dk, p+dp))
+
+The jets are ordered by ET, highest first. Equal ET is ordered by ring, lower
+first, and then by phi, lower first. The first 12 are reported, and entries
+beyond the number of seeds are zero. A jet word is 26 bits:
+
+===========  ==========
+Bits         Field
+===========  ==========
+25 to 12     ET
+11 to 7      ring (eta)
+6 to 0       phi bin
+===========  ==========
+
+A reported jet always has ET of at least 1, because its seed exceeds a
+threshold of at least 0, so a zero word marks an empty entry.
