@@ -1,0 +1,52 @@
+// Two-port SRAM wrapper
+
+module sram_2port (
+  input         clk,
+  input         read_enable,
+  input  [6:0]  read_address,
+  output [59:0] read_data,
+  input         write_enable,
+  input  [6:0]  write_address,
+  input  [59:0] write_data
+);
+
+  // Register inputs beside the macro
+  reg        read_enable_q;
+  reg [6:0]  read_address_q;
+  reg        write_enable_q;
+  reg [6:0]  write_address_q;
+  reg [59:0] write_data_q;
+
+  always @(posedge clk) begin
+    read_enable_q <= read_enable;
+    read_address_q <= read_address;
+    write_enable_q <= write_enable;
+    write_address_q <= write_address;
+    write_data_q <= write_data;
+  end
+
+  // Macro
+  wire [59:0] macro_read_data;
+  wire [3:0]  unused_read_data;
+
+  fakeregfile_128x64 macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable_q),
+    .wen_in    (write_enable_q),
+    .raddr_in  (read_address_q),
+    .waddr_in  (write_address_q),
+    .wdata_in  ({4'b0000, write_data_q}),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out ({unused_read_data, macro_read_data})
+  );
+
+  // Capture read data beside the macro
+  reg [59:0] read_data_q;
+
+  always @(posedge clk)
+    read_data_q <= macro_read_data;
+
+  assign read_data = read_data_q;
+
+endmodule
