@@ -1,0 +1,315 @@
+# Floorplan
+
+source flow/settings.tcl
+
+# Read the netlist
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_corner_libraries slow
+read_verilog $netlist
+link_design $top
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure cells and macros
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cell_count
+    }
+}
+puts [format "floorplan: %d cells of %.1f um2, %d macros of %.1f um2" $cell_count $cell_area [llength $macros] $macro_area]
+if {[llength $macros] != 18} {
+    error "floorplan: expected 18 register file macros, found [llength $macros]"
+}
+
+# Size the L
+# The notch takes 0.3 of the width and 0.35 of the height, so the L is 0.895 of its bounding box.
+# The core stands 0.216 um (4 sites) inside the die at the sides and one row at the top and bottom, so that the rails along its edges stay inside the die.
+set utilization 0.55
+set aspect 1.25
+set notch_width_share 0.30
+set notch_height_share 0.35
+set margin_x 0.216
+set margin_y 0.27
+set l_area [expr {($cell_area + $macro_area) / $utilization}]
+set box_area [expr {$l_area / (1.0 - $notch_width_share * $notch_height_share)}]
+set width [expr {sqrt($box_area * $aspect) + 2 * $margin_x}]
+set height [expr {sqrt($box_area / $aspect) + 2 * $margin_y}]
+puts [format "floorplan: core L of %.1f um2 wanted, die %.3f x %.3f um before rounding" $l_area $width $height]
+
+# Round the die to the grids
+# The height steps by 2.16 um (8 rows, 45 M4 tracks), the width by 0.432 um (8 sites, 12 M3 tracks), and the notch follows the same steps.
+# The width is worked out again from the rounded height, so that the core L keeps its area.
+set height [format %.3f [expr {2.16 * round($height / 2.16)}]]
+set notch_share [expr {$notch_width_share * $notch_height_share}]
+set width [expr {($l_area + 2 * $margin_x * ($height - 2 * $margin_y)) / ($height - 2 * $margin_y - $notch_share * $height)}]
+set width [format %.3f [expr {0.432 * round($width / 0.432)}]]
+set notch_width [format %.3f [expr {0.432 * round($notch_width_share * $width / 0.432)}]]
+set notch_height [format %.3f [expr {2.16 * round($notch_height_share * $height / 2.16)}]]
+set core_right [expr {$width - $margin_x}]
+set core_top [expr {$height - $margin_y}]
+set l_area [expr {($core_right - $margin_x) * ($core_top - $margin_y) - $notch_width * $notch_height}]
+puts [format "floorplan: die %.3f x %.3f um (W/H %.3f) with a notch of %.3f x %.3f um, core L %.1f um2, utilization %.1f%%" \
+          $width $height [expr {$width / $height}] $notch_width $notch_height $l_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
+
+# Make the die and rows
+set die [list $notch_width 0 $width 0 $width $height 0 $height 0 $notch_height $notch_width $notch_height]
+set core_notch_x [expr {$notch_width + $margin_x}]
+set core_notch_y [expr {$notch_height + $margin_y}]
+set core [list $core_notch_x $margin_y $core_right $margin_y $core_right $core_top $margin_x $core_top \
+              $margin_x $core_notch_y $core_notch_x $core_notch_y]
+initialize_floorplan -die_area $die -core_area $core -site $site
+
+# Make routing tracks
+foreach {layer x_offset x_pitch y_offset y_pitch} {
+    M1 0.009 0.036 0.009 0.036
+    M3 0.009 0.036 0.009 0.036
+    M4 0.009 0.036 0.012 0.048
+    M5 0.012 0.048 0.012 0.048
+    M6 0.012 0.048 0.016 0.064
+    M7 0.016 0.064 0.016 0.064
+    M8 0.116 0.080 0.116 0.080
+    M9 0.116 0.080 0.116 0.080
+} {
+    make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+}
+foreach y_offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+    make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $y_offset -y_pitch 0.270
+}
+
+# Sort the macros by lane group
+set role_of_wrapper {even_rows raw_a odd_rows raw_b delayed_rows line_buffer}
+foreach inst $macros {
+    set name [$inst getName]
+    if {![regexp {lane_group\W+(\d+)\W+(even_rows|odd_rows|delayed_rows)\W} $name -> group wrapper]} {
+        error "floorplan: macro $name belongs to no lane group"
+    }
+    set macro($group,[dict get $role_of_wrapper $wrapper]) $inst
+}
+for {set group 0} {$group < 6} {incr group} {
+    foreach role {raw_a raw_b line_buffer} {
+        if {![info exists macro($group,$role)]} {
+            error "floorplan: lane group $group has no $role macro"
+        }
+    }
+}
+
+# Lay out the lane network
+# The lane groups sit in two rows, g0 g1 g2 over g5 g4 g3, in three columns to the right of the g5 triplet.
+set channel 8.0
+set back_gap 0.54
+set corridor 10.8
+set site_width 0.054
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+set triplet_width [expr {3 * $macro_width + $channel + $back_gap}]
+set network_left [expr {$margin_x + $triplet_width + $channel}]
+set column_width [expr {($core_right - $network_left) / 3.0}]
+set network_center [expr {($network_left + $core_right) / 2.0}]
+set triplet_place {
+    0 top column
+    1 top column
+    2 top right
+    3 bottom right
+    4 bottom column
+    5 left left
+}
+set triplet_column {0 0 1 1 4 1}
+
+# Place the triplets
+# Raw A and raw B face one pin channel, and the line buffer stands back to back with raw B, its pins toward the middle of the lane network.
+# The g5 triplet stands a corridor above the notch, which leaves the tower bus room to reach the inner corner.
+# Macros sit on the 0.048 um M4 grid in y so that their pins lie on tracks, which leaves a gap of less than a row at the core edge.
+foreach {group edge anchor} $triplet_place {
+    switch $anchor {
+        column {set x [expr {$network_left + $column_width * ([dict get $triplet_column $group] + 0.5) - $triplet_width / 2.0}]}
+        right {set x $core_right}
+        left {set x $margin_x}
+    }
+    switch $edge {
+        top {set y [expr {0.048 * floor(($core_top - $macro_height) / 0.048 + 1e-6)}]}
+        bottom {set y [expr {0.048 * ceil($margin_y / 0.048 - 1e-6)}]}
+        left {set y [expr {0.048 * ceil(($core_notch_y + $corridor) / 0.048 - 1e-6)}]}
+    }
+    if {$x + $triplet_width / 2.0 < $network_center} {
+        set order [list raw_a MY $channel raw_b R0 $back_gap line_buffer MY]
+    } else {
+        set order [list line_buffer R0 $back_gap raw_b MY $channel raw_a R0]
+    }
+    set offsets {0.0}
+    foreach gap [list [lindex $order 2] [lindex $order 5]] {
+        lappend offsets [expr {[lindex $offsets end] + $site_width * ceil(($macro_width + $gap) / $site_width - 1e-6)}]
+    }
+    set span [expr {[lindex $offsets end] + $macro_width}]
+    set x [expr {$site_width * floor(min($x, $core_right - $span) / $site_width + 1e-6)}]
+    foreach {role orientation gap} $order offset $offsets {
+        set inst $macro($group,$role)
+        place_macro -macro_name [$inst getName] -location [list [expr {$x + $offset}] $y] -orientation $orientation -exact
+    }
+}
+
+# Report the macros
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x [expr {double([$box xMin]) / $dbu}]
+    set y [expr {double([$box yMin]) / $dbu}]
+    puts [format "floorplan: macro %-45s %8.3f %8.3f %s" [$inst getName] $x $y [$inst getOrient]]
+    if {$x < $notch_width && $y < $notch_height} {
+        error "floorplan: macro [$inst getName] lies in the notch"
+    }
+}
+
+# Block the channels between macros for global placement
+# A soft blockage keeps unrelated logic out of a pin channel, and still lets legalization put capture flops and hold buffers there.
+set boxes {}
+foreach inst $macros {
+    lappend boxes [$inst getBBox]
+}
+foreach left_box $boxes {
+    foreach right_box $boxes {
+        set gap [expr {[$right_box xMin] - [$left_box xMax]}]
+        if {[$left_box yMin] == [$right_box yMin] && $gap > $channel / 2 * $dbu && $gap < 2 * $channel * $dbu} {
+            set blockage [odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
+            $blockage setSoft
+        }
+    }
+}
+
+# Place the tower bus on the notch's inner edges
+# Lanes 0 to 17 run along the notch's top edge from the die's left edge to the inner corner, and lanes 18 to 35 down its right edge from the corner.
+# Each lane's ten bits stay together in bit order, and tower_start and tower_valid take the two places at the corner.
+# The router treats the notch as an obstruction and marks a pin that touches it, so these pins stand 0.096 um inside the die, clear of M4's wide-metal spacing.
+set pin_margin 1.0
+set slots 181
+set x_step_pin [expr {($notch_width - 2 * $pin_margin) / $slots}]
+set y_step_pin [expr {($notch_height - 2 * $pin_margin) / $slots}]
+set top_pins {}
+set side_pins [list tower_valid]
+for {set lane 0} {$lane < 36} {incr lane} {
+    for {set bit 0} {$bit < 10} {incr bit} {
+        if {$lane < 18} {
+            lappend top_pins "tower_et\[[expr {10 * $lane + $bit}]\]"
+        } else {
+            lappend side_pins "tower_et\[[expr {10 * $lane + $bit}]\]"
+        }
+    }
+}
+lappend top_pins tower_start
+set pin_length 0.144
+set notch_clearance 0.096
+set slot 0
+foreach pin $top_pins {
+    set x [expr {$pin_margin + ($slot + 0.5) * $x_step_pin}]
+    set x [expr {0.009 + 0.036 * round(($x - 0.009) / 0.036)}]
+    place_pin -pin_name $pin -layer $pin_layer_vertical -location [list $x [expr {$notch_height + $notch_clearance + $pin_length / 2}]] \
+        -pin_size [list 0.018 $pin_length]
+    incr slot
+}
+set slot 0
+foreach pin $side_pins {
+    set y [expr {$notch_height - $pin_margin - ($slot + 0.5) * $y_step_pin}]
+    set y [expr {0.012 + 0.048 * round(($y - 0.012) / 0.048)}]
+    place_pin -pin_name $pin -layer $pin_layer_horizontal -location [list [expr {$notch_width + $notch_clearance + $pin_length / 2}] $y] \
+        -pin_size [list $pin_length 0.024]
+    incr slot
+}
+
+# Find the free stretches of the top and right edges
+# Macros block M1 to M4, so an edge is closed to pins from one channel before a macro standing on it to one channel after it.
+proc free_stretches {boxes side length} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set closed {}
+    foreach box $boxes {
+        if {$side eq "top" && [$box yMax] > ($::core_top - 0.27) * $dbu} {
+            lappend closed [list [expr {double([$box xMin]) / $dbu - $::channel}] [expr {double([$box xMax]) / $dbu + $::channel}]]
+        }
+        if {$side eq "right" && [$box xMax] > ($::core_right - 0.27) * $dbu} {
+            lappend closed [list [expr {double([$box yMin]) / $dbu - $::channel}] [expr {double([$box yMax]) / $dbu + $::channel}]]
+        }
+    }
+    set stretches {}
+    set start $::pin_margin
+    foreach span [lsort -real -index 0 $closed] {
+        if {[lindex $span 0] > $start + $::pin_margin} {
+            lappend stretches [list $start [lindex $span 0]]
+        }
+        set start [expr {max($start, [lindex $span 1])}]
+    }
+    if {$length - $::pin_margin > $start + $::pin_margin} {
+        lappend stretches [list $start [expr {$length - $::pin_margin}]]
+    }
+    return $stretches
+}
+set top_stretches [free_stretches $boxes top $width]
+set right_stretches [free_stretches $boxes right $height]
+foreach {side stretches} [list top $top_stretches right $right_stretches] {
+    set text {}
+    foreach stretch $stretches {
+        lappend text [format "%.3f-%.3f" {*}$stretch]
+    }
+    puts "floorplan: pins may use the $side edge at [join $text {, }] um"
+}
+
+# Group the other ports by interface
+# The register port takes the top edge's left end over the bridge, and the core clock and reset the stretch nearest the middle.
+set register_stretch [lindex $top_stretches 0]
+set clock_stretch $register_stretch
+foreach stretch $top_stretches {
+    set offset [expr {abs(([lindex $stretch 0] + [lindex $stretch 1]) / 2.0 - $width / 2.0)}]
+    set best [expr {abs(([lindex $clock_stretch 0] + [lindex $clock_stretch 1]) / 2.0 - $width / 2.0)}]
+    if {$offset < $best} {
+        set clock_stretch $stretch
+    }
+}
+set excludes {}
+foreach {side stretches length} [list top $top_stretches $width right $right_stretches $height] {
+    set start 0.0
+    foreach stretch $stretches {
+        if {[lindex $stretch 0] > $start} {
+            lappend excludes -exclude $side:$start-[lindex $stretch 0]
+        }
+        set start [lindex $stretch 1]
+    }
+    lappend excludes -exclude $side:$start-$length
+}
+lappend excludes -exclude left:* -exclude bottom:*
+
+set register_ports {}
+set scan_ports {}
+set jet_ports {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    switch -glob $name {
+        cfg_* {lappend register_ports $name}
+        scan_* {lappend scan_ports $name}
+        jet_* {lappend jet_ports $name}
+    }
+}
+set_io_pin_constraint -pin_names $register_ports -region top:[join $register_stretch -]
+set_io_pin_constraint -pin_names {core_clk core_rst_n} -region top:[join $clock_stretch -]
+set_io_pin_constraint -pin_names $scan_ports -region top:*
+set_io_pin_constraint -pin_names $jet_ports -region right:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excludes
+
+# Insert well taps
+# Every row piece begins and ends with a tap, so that the short rows in the macro channels are tapped too.
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 -halo_width_x 1.08 -halo_width_y 0.54
+
+# Save the floorplan
+file mkdir $build_dir/floorplan
+write_db $build_dir/floorplan/2_floorplan.odb
+write_def $build_dir/floorplan/2_floorplan.def
