@@ -64,8 +64,8 @@ Each accepted event that is not broken sends exactly three jet words on
 consecutive cycles, with ``jet_valid`` high on all three and ``jet_start``
 high on the first. Word ``w`` carries jets ``4w`` to ``4w+3`` in the order
 given by the specification, so word 0 holds the four highest. The third word
-leaves exactly ``LATENCY`` cycles after the start row was sampled, the same
-for every event. ``jet_data`` and ``jet_start`` are zero whenever ``jet_valid``
+is launched exactly ``LATENCY`` = 390 cycles after the edge that sampled the
+start row, the same for every event. ``jet_data`` and ``jet_start`` are zero whenever ``jet_valid``
 is low.
 
 Register port
@@ -119,9 +119,12 @@ Each reset is asynchronous at its port and released synchronously inside
 its own domain.
 
 A core reset alone discards every event in flight, so none of them sends a
-jet. It holds ``jet_valid`` low, returns every register to its reset value,
+jet. A reset that arrives while an event's words are leaving cuts the rest of
+them, and the receiver must discard a set of fewer than three words. It holds ``jet_valid`` low, returns every register to its reset value,
 clears the counters and forgets the last accepted start. Rows that arrive
-during it are ignored, and the first start after it ends is accepted. A
+during it are ignored. The reset ends two core edges after ``core_rst_n``
+rises, when its synchronizer releases, and the first start after that is
+accepted. A
 request that arrives during a core reset is not acknowledged until the reset
 has ended. An acknowledge that was already raised stays high, with its read
 data, until ``cfg_req`` falls, even through a core reset.

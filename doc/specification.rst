@@ -186,3 +186,102 @@ Bits         Field
 
 A reported jet always has ET of at least 1, because its seed exceeds a
 threshold of at least 0, so a zero word marks an empty entry.
+
+Clocks and resets
+-----------------
+
+================  ==============  =========  ===============================
+Clock             func            shift      Domain
+================  ==============  =========  ===============================
+``core_clk``      712.7 ps        5 ns       datapath, registers, SRAMs
+``cfg_clk``       10 ns           5 ns       register port bridge
+================  ==============  =========  ===============================
+
+The core clock is 35 times the bunch-crossing rate. The configuration clock
+is asynchronous to it. Every SRAM runs both ports on the core clock.
+
+Each reset port is sampled by a two-flop synchronizer in its own domain, and
+the synchronized reset is used synchronously, because the kit's scan flops
+have no asynchronous reset. The outcome of each reset at the ports is given
+in the interface document.
+
+Two signals cross from the configuration domain to the core and one crosses
+back, each through a two-flop synchronizer. The request crosses to the core,
+and the address, direction and write data are held stable while it is high.
+The acknowledge crosses back, and the read data are held stable while it is
+high. No other signal crosses between the domains.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. There are 32 chains of at most 750 flops: chains 0
+to 30 on ``core_clk`` and chain 31 on ``cfg_clk``. Chains are stitched by
+placement, and no chain ends on the first stage of a synchronizer. The kit's
+scan flop has only an inverted output, so each chain inverts at every stage.
+
+Register banks that load on fewer than about half of the cycles are clock
+gated with the kit's integrated clock gate behind a wrapper. The gate's test
+enable is ``scan_en``, so every gated flop shifts.
+
+Schedule
+--------
+
+Every event follows one fixed schedule, counted in core cycles from the
+start row. Cycle 0 is the cycle after the rising edge that samples the start
+row. The 36 lanes are shared by pass 2 and pass 3. In every period of 140
+cycles they run pass 2 of the newest event, then pass 3 of the event before
+it, then stand idle.
+
+==========================================  ============  ==================
+Step                                        Cycles        Name
+==========================================  ============  ==================
+Rows into the fit sums and the raw store    1 to 64
+Fit solve                                   68 to 92      ``T1`` = 24
+Pass 2 reads on the lanes                   93 to 156
+Refit re-reads, 13 rows behind the lanes    106 to 169    ``D`` = 13
+Refit solve                                 177 to 201    ``Ts`` = 24
+Pass 3 reads on the lanes                   297 to 360
+Jet candidates into the sorter              311 to 374
+Jet words                                   388 to 390
+==========================================  ============  ==================
+
+The flow solver reports its result exactly 24 cycles after it starts, and
+pass 2 reads start in the cycle after the fit result. The refit solve ends in
+cycle 201, before the next event's fit solve starts in cycle 208 (68 + 140),
+which leaves 6 cycles spare against the bound T1 + D + 2 + Ts of the plan.
+The pass 2 of the next event runs in cycles 233 to 296, so pass 3 of this
+event starts right after it.
+
+The refit re-reads each raw row from the free read port of the other SRAM
+group. The re-read delay ``D`` must be odd, so that the free port alternates
+in step with the lanes, and long enough for the exclusion mask of the row to
+be final. The mask of a row is final 16 cycles after its lane read: 3 cycles
+of SRAM read, 1 of raw register, 1 of subtraction, 2 of seed history and
+compare, 8 to collect the rings up to five rows later and judge the odd half,
+and 1 of dilation. The re-read itself takes 3 cycles, so ``D`` is at least
+13. With ``D`` = 11 the edge cases differ from the model.
+
+The latency ``LATENCY`` is 390 cycles. It counts from the edge that samples
+the start row to the edge that launches the third jet word, which the
+receiver samples one edge later. It is the same for every event and is below
+the limit of 420.
+
+Raw store and line buffer
+-------------------------
+
+Eighteen two-port SRAMs of 128 words by 64 bits hold the raw map and the
+subtracted rows. Macro ``k`` of each group holds lanes ``6k`` to ``6k+5`` in
+60 bits, and the four spare bits are tied off.
+
+=============  ======  ====================  ===============================
+Group          Macros  Contents              Address
+=============  ======  ====================  ===============================
+Raw store A    6       even rows             ``slot * 32 + ring``
+Raw store B    6       odd rows              ``slot * 32 + ring``
+Line buffer    6       pass-3 subtracted     circular, read 10 rows after
+                       rows                  the write
+=============  ======  ====================  ===============================
+
+The slot is the accepted-event number modulo 4. At most three events are in
+flight, so the slots never collide. Rows alternate between the groups, so
+each group's read port is free every other cycle for the refit re-read.

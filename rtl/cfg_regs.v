@@ -3,6 +3,7 @@
 module cfg_regs (
   input         clk,
   input         rst_n,
+  input         test_enable,
   input         bridge_req,
   input         bridge_write,
   input  [7:0]  bridge_addr,
@@ -126,7 +127,7 @@ module cfg_regs (
       clock_gate settings_gate (
         .clk         (clk),
         .enable      (load || !rst_n),
-        .test_enable (1'b0),
+        .test_enable (test_enable),
         .gated_clk   (gated_clk)
       );
 

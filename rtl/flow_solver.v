@@ -3,7 +3,9 @@
 module flow_solver (
   input           clk,
   input           rst_n,
+  input           test_enable,
   input           start,
+  input  [3:0]    start_ring,
   input           flow_enable,
   input  [1079:0] column_sum,
   input  [543:0]  ring_sum,
@@ -14,7 +16,7 @@ module flow_solver (
   output [719:0]  modulation
 );
 
-  localparam SOLVE_CYCLES = 23;
+  localparam SOLVE_CYCLES = 24;
 
   genvar i;
 
@@ -38,24 +40,24 @@ module flow_solver (
 
   assign done = finished;
 
-  // Mark Fourier steps 1 to 8 and the two bin groups one-hot
+  // Mark Fourier steps 1 to 8 and the three bin groups one-hot
   reg [8:1] step_mark;
-  reg [1:0] group_mark;
+  reg [2:0] group_mark;
 
   always @(posedge clk)
     if (!rst_n) begin
       step_mark <= 8'd0;
-      group_mark <= 2'd0;
+      group_mark <= 3'd0;
     end else begin
       step_mark <= {step_mark[7:1], start};
-      group_mark <= {group_mark[0], cycle == 5'd20};
+      group_mark <= {group_mark[1:0], cycle == 5'd20};
     end
 
   // Schedule
   // Fourier steps 0 to 8 enter in cycles 0 to 8 and are summed three cycles
   // later. The coefficients are divided in cycles 13 to 18, their terms are
-  // accumulated two cycles behind, and 36 bins a cycle are finished in cycles
-  // 21 and 22. The densities are divided in cycles 0 to 11.
+  // accumulated two cycles behind, and 24 bins a cycle are finished in cycles
+  // 21 to 23. The densities are divided in cycles 0 to 11.
   wire       fold_load = start || ((cycle != 5'd0) && (cycle <= 5'd8));
   wire       mirror_load = (cycle >= 5'd1) && (cycle <= 5'd9);
   wire       product_load = (cycle >= 5'd2) && (cycle <= 5'd10);
@@ -65,6 +67,22 @@ module flow_solver (
   wire       digit_load = (cycle >= 5'd14) && (cycle <= 5'd19);
   wire       term_step = (cycle >= 5'd15) && (cycle <= 5'd20);
   wire       density_step = start || ((cycle != 5'd0) && (cycle <= 5'd11));
+
+  // Decode the division and term loads a cycle ahead, in one copy per divider and per term
+  reg [3:0]  divider_load;
+  reg [29:0] term_clear;
+  reg [29:0] term_update;
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      divider_load <= 4'd0;
+      term_clear <= 30'd0;
+      term_update <= 30'd0;
+    end else begin
+      divider_load <= {4{!start && cycle == 5'd11}};
+      term_clear <= {30{!start && cycle == 5'd11}};
+      term_update <= {30{!start && cycle >= 5'd14 && cycle <= 5'd19}};
+    end
 
   // Fold the columns of one step by half periods
   // The second harmonic changes sign every 18 bins and the third every 12
@@ -129,7 +147,7 @@ module flow_solver (
   clock_gate fold_gate (
     .clk         (clk),
     .enable      (fold_load),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (fold_clk)
   );
 
@@ -157,7 +175,7 @@ module flow_solver (
   clock_gate mirror_gate (
     .clk         (clk),
     .enable      (mirror_load),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (mirror_clk)
   );
 
@@ -201,7 +219,7 @@ module flow_solver (
   clock_gate product_gate (
     .clk         (clk),
     .enable      (product_load),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (product_clk)
   );
 
@@ -228,7 +246,7 @@ module flow_solver (
   clock_gate sum_gate (
     .clk         (clk),
     .enable      (sum_load),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (sum_clk)
   );
 
@@ -267,7 +285,7 @@ module flow_solver (
   clock_gate divide_gate (
     .clk         (clk),
     .enable      (divide_load || divide_step),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (divide_clk)
   );
 
@@ -283,7 +301,7 @@ module flow_solver (
       wire [23:0] partial = {remainder, quotient[i][11:10]};
 
       always @(posedge divide_clk)
-        if (divide_load) begin
+        if (divider_load[i]) begin
           remainder <= magnitude[33:12];
           quotient[i] <= magnitude[11:0];
           negative[i] <= fourier[i][34];
@@ -313,7 +331,7 @@ module flow_solver (
   clock_gate term_gate (
     .clk         (clk),
     .enable      (divide_load || digit_load || term_step),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (term_clk)
   );
 
@@ -351,9 +369,9 @@ module flow_solver (
       wire signed [24:0] sine = digit[1] * entry_sin2;
 
       always @(posedge term_clk)
-        if (divide_load)
+        if (term_clear[i])
           harmonic2[i] <= 25'sd0;
-        else if (term_step)
+        else if (term_update[i])
           harmonic2[i] <= (harmonic2[i] <<< 2) + cosine + sine;
     end
     for (i = 0; i < 12; i = i + 1) begin : term3
@@ -374,30 +392,50 @@ module flow_solver (
       wire signed [24:0] sine = digit[3] * entry_sin3;
 
       always @(posedge term_clk)
-        if (divide_load)
+        if (term_clear[18+i])
           harmonic3[i] <= 25'sd0;
-        else if (term_step)
+        else if (term_update[18+i])
           harmonic3[i] <= (harmonic3[i] <<< 2) + cosine + sine;
     end
   endgenerate
 
-  // Modulation factors, 36 bins a cycle
-  // Lane q takes bin q in cycle 21 and bin q+36 in cycle 22. Both bins have
-  // the second harmonic term of bin q mod 18 with the sign of its half period,
-  // and the third harmonic term of bin q mod 12, whose sign flips between the
-  // two. A negated term is added inverted with a carry in.
-  wire [9:0] factor [0:35];
-  wire       second_group = group_mark[1];
+  // Modulation factors, 24 bins a cycle
+  // Lane q takes bin 24c+q in cycle 21+c, for the early, middle and late
+  // group. Its third harmonic term is always that of bin q mod 12, with a
+  // fixed sign, and its second harmonic term is that of bin (q+6c) mod 18 with
+  // the sign of its half period. A negated term is added inverted with a carry
+  // in.
+  // The group select is kept in one copy per lane to keep its load small.
+  wire [9:0] factor [0:23];
+  reg  [2:0] lane_group [0:23];
+  integer    q;
+
+  always @(posedge clk)
+    for (q = 0; q < 24; q = q + 1)
+      if (!rst_n)
+        lane_group[q] <= 3'd0;
+      else
+        lane_group[q] <= {group_mark[1:0], cycle == 5'd20};
 
   generate
-    for (i = 0; i < 36; i = i + 1) begin : lane
-      localparam SECOND_NEGATIVE = (i / 18) % 2;
-      localparam THIRD_NEGATIVE = (i % 24) >= 12;
+    for (i = 0; i < 24; i = i + 1) begin : lane
+      localparam EARLY_NEGATIVE = (i / 18) % 2;
+      localparam MIDDLE_NEGATIVE = ((24 + i) / 18) % 2;
+      localparam LATE_NEGATIVE = ((48 + i) / 18) % 2;
+      localparam THIRD_NEGATIVE = (i / 12) % 2;
 
-      wire               third_negative = second_group ^ THIRD_NEGATIVE;
-      wire signed [25:0] second = {harmonic2[i % 18][24], harmonic2[i % 18]} ^ {26{SECOND_NEGATIVE == 1}};
-      wire signed [25:0] third = {harmonic3[i % 12][24], harmonic3[i % 12]} ^ {26{third_negative}};
-      wire signed [25:0] carry = {24'd0, (SECOND_NEGATIVE == 1) && third_negative, (SECOND_NEGATIVE == 1) ^ third_negative};
+      wire [2:0]         group = lane_group[i];
+      wire signed [25:0] early_term = {harmonic2[i % 18][24], harmonic2[i % 18]} ^ {26{EARLY_NEGATIVE == 1}};
+      wire signed [25:0] middle_term = {harmonic2[(i + 6) % 18][24], harmonic2[(i + 6) % 18]} ^ {26{MIDDLE_NEGATIVE == 1}};
+      wire signed [25:0] late_term = {harmonic2[(i + 12) % 18][24], harmonic2[(i + 12) % 18]} ^ {26{LATE_NEGATIVE == 1}};
+      wire signed [25:0] second = ({26{group[0]}} & early_term) |
+                                  ({26{group[1]}} & middle_term) |
+                                  ({26{group[2]}} & late_term);
+      wire               second_negative = (group[0] && EARLY_NEGATIVE == 1) ||
+                                           (group[1] && MIDDLE_NEGATIVE == 1) ||
+                                           (group[2] && LATE_NEGATIVE == 1);
+      wire signed [25:0] third = {harmonic3[i % 12][24], harmonic3[i % 12]} ^ {26{THIRD_NEGATIVE == 1}};
+      wire signed [25:0] carry = {24'd0, second_negative && (THIRD_NEGATIVE == 1), second_negative ^ (THIRD_NEGATIVE == 1)};
       wire signed [25:0] rounded = second + third + carry + 26'sd2048;
       wire        [13:0] level = rounded[25:12];
       wire               in_range = (level[13:9] == 5'b00000) || (level[13:9] == 5'b11111);
@@ -411,23 +449,23 @@ module flow_solver (
   genvar g;
 
   generate
-    for (g = 0; g < 2; g = g + 1) begin : bin_bank
+    for (g = 0; g < 3; g = g + 1) begin : bin_bank
       wire bank_clk;
 
       clock_gate bank_gate (
         .clk         (clk),
         .enable      (group_mark[g]),
-        .test_enable (1'b0),
+        .test_enable (test_enable),
         .gated_clk   (bank_clk)
       );
 
-      for (i = 0; i < 36; i = i + 1) begin : bin
+      for (i = 0; i < 24; i = i + 1) begin : bin
         reg [9:0] value;
 
         always @(posedge bank_clk)
           value <= factor[i];
 
-        assign modulation[10*(36*g+i)+9:10*(36*g+i)] = value;
+        assign modulation[10*(24*g+i)+9:10*(24*g+i)] = value;
       end
     end
   endgenerate
@@ -435,24 +473,37 @@ module flow_solver (
   // Ring densities
   // Radix 2 division of 4R by N, one bit a cycle in cycles 0 to 11. R is at
   // most 1023 N, so the top seven bits of 4R start below N.
-  wire       density_clk;
-  wire [3:0] density_bit = start ? 4'd11 : 4'd11 - cycle[3:0];
+  wire density_clk;
 
   clock_gate density_gate (
     .clk         (clk),
     .enable      (density_step),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (density_clk)
   );
+
+  // Mark the dividend bit of the next cycle one-hot, in one copy per eight rings
+  reg [9:0] bit_mark [0:3];
+  integer   r;
+
+  always @(posedge clk)
+    for (r = 0; r < 4; r = r + 1)
+      if (!rst_n)
+        bit_mark[r] <= 10'd0;
+      else if (start_ring[r])
+        bit_mark[r] <= 10'b0100000000;
+      else
+        bit_mark[r] <= bit_mark[r] >> 1;
 
   generate
     for (i = 0; i < 32; i = i + 1) begin : ring
       wire [16:0] ring_total = ring_sum[17*i+16:17*i];
       wire [6:0]  count = ring_count[7*i+6:7*i];
-      wire [15:0] dividend = {4'b0000, ring_total[9:0], 2'b00};
       reg  [6:0]  remainder;
       reg  [11:0] quotient_bits;
-      wire [7:0]  partial = {start ? ring_total[16:10] : remainder, dividend[density_bit]};
+      wire [6:0]  high = start_ring[i / 8] ? ring_total[16:10] : remainder;
+      wire        next_bit = start_ring[i / 8] ? ring_total[9] : |(ring_total[9:0] & bit_mark[i / 8]);
+      wire [7:0]  partial = {high, next_bit};
       wire        fits = (partial >= {1'b0, count}) && (count != 7'd0);
 
       always @(posedge density_clk) begin

@@ -78,6 +78,7 @@ module gambrel_jf #(
   cfg_regs u_cfg_regs (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .test_enable   (scan_en),
     .bridge_req    (bridge_req),
     .bridge_write  (bridge_write),
     .bridge_addr   (bridge_addr),
@@ -114,7 +115,8 @@ module gambrel_jf #(
 
   // Schedule
   wire       solve_start;
-  wire [15:0] solve_select;
+  wire [3:0] solve_start_ring;
+  wire [60:0] solve_select;
   wire [1:0] solve_slot;
   wire       solve_done;
   wire       load_fit;
@@ -138,6 +140,7 @@ module gambrel_jf #(
   wire       window_start;
   wire       sort_clear;
   wire       sort_finish;
+  wire       sort_finish_ahead;
   wire       sort_done;
   wire       send;
 
@@ -151,6 +154,7 @@ module gambrel_jf #(
     .start_dropped      (start_dropped),
     .newest_slot        (newest_slot),
     .solve_start        (solve_start),
+    .solve_start_ring   (solve_start_ring),
     .solve_select       (solve_select),
     .solve_slot         (solve_slot),
     .solve_done         (solve_done),
@@ -175,6 +179,7 @@ module gambrel_jf #(
     .window_start       (window_start),
     .sort_clear         (sort_clear),
     .sort_finish        (sort_finish),
+    .sort_finish_ahead  (sort_finish_ahead),
     .sort_done          (sort_done),
     .send               (send)
   );
@@ -245,20 +250,20 @@ module gambrel_jf #(
 
   genvar c;
   generate
-    for (c = 0; c < 9; c = c + 1) begin : column_slice
-      assign solve_column_sum[120*c +: 120] = solve_select[c] ? refit_column_sum[120*c +: 120] : fit_column_sum[120*c +: 120];
+    for (c = 0; c < 36; c = c + 1) begin : column_slice
+      assign solve_column_sum[30*c +: 30] = solve_select[c] ? refit_column_sum[30*c +: 30] : fit_column_sum[30*c +: 30];
     end
 
-    for (c = 0; c < 4; c = c + 1) begin : ring_slice
-      assign solve_ring_sum[136*c +: 136] = solve_select[9+c] ? refit_ring_sum[136*c +: 136] : fit_ring_sum[136*c +: 136];
+    for (c = 0; c < 16; c = c + 1) begin : ring_slice
+      assign solve_ring_sum[34*c +: 34] = solve_select[36+c] ? refit_ring_sum[34*c +: 34] : fit_ring_sum[34*c +: 34];
     end
 
-    for (c = 0; c < 2; c = c + 1) begin : count_slice
-      assign solve_ring_count[112*c +: 112] = solve_select[13+c] ? refit_ring_count[112*c +: 112] : fit_ring_count[112*c +: 112];
+    for (c = 0; c < 8; c = c + 1) begin : count_slice
+      assign solve_ring_count[28*c +: 28] = solve_select[52+c] ? refit_ring_count[28*c +: 28] : fit_ring_count[28*c +: 28];
     end
   endgenerate
 
-  assign solve_event_total = solve_select[15] ? refit_event_total : fit_event_total;
+  assign solve_event_total = solve_select[60] ? refit_event_total : fit_event_total;
 
   // Flow solver, shared by the fit and the refit
   wire [32*12-1:0] density;
@@ -268,7 +273,9 @@ module gambrel_jf #(
   flow_solver u_flow_solver (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .test_enable (scan_en),
     .start       (solve_start),
+    .start_ring  (solve_start_ring),
     .flow_enable (solve_flow_enable),
     .column_sum  (solve_column_sum),
     .ring_sum    (solve_ring_sum),
@@ -398,7 +405,9 @@ module gambrel_jf #(
   jet_sorter u_jet_sorter (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .clear           (sort_clear),
+    .finish_ahead    (sort_finish_ahead),
     .candidate_valid (candidate_valid),
     .candidate       (candidate),
     .finish          (sort_finish),
@@ -407,13 +416,14 @@ module gambrel_jf #(
   );
 
   jet_output u_jet_output (
-    .clk       (core_clk),
-    .rst_n     (core_reset_n),
-    .send      (send),
-    .jets      (jets),
-    .jet_valid (jet_valid),
-    .jet_start (jet_start),
-    .jet_data  (jet_data)
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .test_enable (scan_en),
+    .send        (send),
+    .jets        (jets),
+    .jet_valid   (jet_valid),
+    .jet_start   (jet_start),
+    .jet_data    (jet_data)
   );
 
   // Scan chains are stitched after synthesis

@@ -3,6 +3,7 @@
 module jet_output (
   input          clk,
   input          rst_n,
+  input          test_enable,
   input          send,
   input  [311:0] jets,
   output         jet_valid,
@@ -30,7 +31,7 @@ module jet_output (
   clock_gate held_gate (
     .clk         (clk),
     .enable      (send),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (held_clk)
   );
 
@@ -46,7 +47,7 @@ module jet_output (
   clock_gate output_gate (
     .clk         (clk),
     .enable      (send || valid || !rst_n),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (output_clk)
   );
 

@@ -3,7 +3,9 @@
 module jet_sorter (
   input          clk,
   input          rst_n,
+  input          test_enable,
   input          clear,
+  input          finish_ahead,
   input  [17:0]  candidate_valid,
   input  [467:0] candidate,
   input          finish,
@@ -122,20 +124,22 @@ module jet_sorter (
   endfunction
 
   // Accept candidates from clear to finish
-  reg accepting;
-  reg working;
-  reg [3:0] tail;
+  // The accept flag is decoded a cycle ahead from the early finish and kept in one copy per
+  // input lane, so that each key sees it straight from a lightly loaded register.
+  reg        taking;
+  reg [17:0] taking_lane;
+  reg        working;
+  reg [3:0]  tail;
 
   always @(posedge clk)
     if (!rst_n) begin
-      accepting <= 1'b0;
+      taking <= 1'b0;
+      taking_lane <= 18'd0;
       working <= 1'b0;
       tail <= 4'd0;
     end else begin
-      if (clear)
-        accepting <= 1'b1;
-      else if (finish)
-        accepting <= 1'b0;
+      taking <= (clear || taking) && !finish_ahead;
+      taking_lane <= {18{(clear || taking) && !finish_ahead}};
       if (clear)
         working <= 1'b1;
       else if (tail == SORT_CYCLES)
@@ -162,19 +166,18 @@ module jet_sorter (
   clock_gate pipeline_gate (
     .clk         (clk),
     .enable      (working || !rst_n),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (pipeline_clk)
   );
 
   // Sort keys, larger first: valid, ET, then lower ring and lower phi
   wire [26:0] key [0:17];
-  wire        taking = accepting && !finish;
 
   generate
     for (x = 0; x < 18; x = x + 1) begin : input_key
       wire [25:0] word = candidate[26*x+25:26*x];
 
-      assign key[x] = (taking && candidate_valid[x]) ? {1'b1, word[25:12], ~word[11:0]} : 27'd0;
+      assign key[x] = (taking_lane[x] && candidate_valid[x]) ? {1'b1, word[25:12], ~word[11:0]} : 27'd0;
     end
   endgenerate
 
@@ -525,7 +528,7 @@ module jet_sorter (
       clock_gate list_gate (
         .clk         (clk),
         .enable      (list_write[l]),
-        .test_enable (1'b0),
+        .test_enable (test_enable),
         .gated_clk   (list_clk)
       );
 

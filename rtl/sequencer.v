@@ -12,7 +12,8 @@ module sequencer (
   output reg [1:0]  newest_slot,
 
   output reg        solve_start,
-  output reg [15:0] solve_select,
+  output reg [3:0]  solve_start_ring,
+  output reg [60:0] solve_select,
   output reg [1:0]  solve_slot,
   input             solve_done,
   output            load_fit,
@@ -42,6 +43,7 @@ module sequencer (
   output reg        window_start,
   output reg        sort_clear,
   output reg        sort_finish,
+  output            sort_finish_ahead,
   input             sort_done,
   output            send
 );
@@ -49,6 +51,9 @@ module sequencer (
   // Schedule, in cycles after the start row was sampled
   // The sums of the last row settle five cycles after it was sampled.
   localparam FIT_SOLVE_CYCLE = 63 + 5;
+
+  // The solver raises done the whole budget after its start and the backgrounds load on that
+  // cycle, so pass 2 starts one cycle later with no spare cycle.
   localparam SOLVE_BUDGET = 24;
   localparam PASS2_CYCLE = FIT_SOLVE_CYCLE + SOLVE_BUDGET + 1;
 
@@ -159,21 +164,23 @@ module sequencer (
   wire [1:0] finish_hit_slot = {sort_finish_hit[2] | sort_finish_hit[3], sort_finish_hit[1] | sort_finish_hit[3]};
 
   // Solver slots
-  // The input select is kept in 16 copies, one per slice of the sums, so that no copy drives
-  // more than 136 multiplexers.
+  // The input select is kept in 61 copies, one per slice of the sums, so that no copy drives
+  // more than 34 multiplexers. The start is kept in four more copies for the ring dividers.
   reg solve_refit;
 
   always @(posedge clk)
     if (!rst_n) begin
       solve_start <= 1'b0;
+      solve_start_ring <= 4'd0;
       solve_refit <= 1'b0;
-      solve_select <= 16'd0;
+      solve_select <= 61'd0;
       solve_slot <= 2'd0;
     end else begin
       solve_start <= |solve_hit;
+      solve_start_ring <= {4{|solve_hit}};
       if (|solve_hit) begin
         solve_refit <= |refit_solve_hit;
-        solve_select <= {16{|refit_solve_hit}};
+        solve_select <= {61{|refit_solve_hit}};
         solve_slot <= solve_hit_slot;
       end
     end
@@ -290,6 +297,8 @@ module sequencer (
       if (|sort_finish_hit)
         send_allowed <= ~context_broken[finish_hit_slot];
     end
+
+  assign sort_finish_ahead = |sort_finish_hit;
 
   // A broken event is sorted like any other but never sent
   assign send = sort_done & send_allowed;
