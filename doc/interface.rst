@@ -82,7 +82,8 @@ must see it low before it raises the next request. Read data is valid on
 Registers
 ---------
 
-Addresses select 32-bit registers. Bits that are not listed read as zero and
+Addresses select 32-bit registers. The counters are 32 bits wide and wrap
+from 0xFFFFFFFF to 0. Bits that are not listed read as zero and
 ignore writes. Addresses that are not listed read as zero and ignore writes,
 and every access is acknowledged.
 
@@ -94,9 +95,9 @@ Address  Name                Type  Reset       Fields
                                                bit 1 ``mask_enable``
 0x02     ``MASK_THRESHOLD``  RW    0x00000014  bits 9:0, pass-2 seed threshold
 0x03     ``JET_THRESHOLD``   RW    0x00000014  bits 9:0, pass-3 seed threshold
-0x04     ``EVENT_COUNT``     RO    0           accepted starts, wrapping
-0x05     ``DROP_COUNT``      RO    0           dropped starts, wrapping
-0x06     ``BROKEN_COUNT``    RO    0           broken events, wrapping
+0x04     ``EVENT_COUNT``     RO    0           accepted starts
+0x05     ``DROP_COUNT``      RO    0           dropped starts
+0x06     ``BROKEN_COUNT``    RO    0           broken events
 =======  ==================  ====  ==========  ==============================
 
 Settings of an event
@@ -112,19 +113,27 @@ but an event never sees some fields old and others new.
 A counter that is read in the cycle that it counts returns either value;
 the order is free.
 
+A register access takes about 100 core cycles from request to the fall of the
+acknowledge, because the request and the acknowledge each cross a two-flop
+synchronizer. At 140-cycle spacing, only one settings register can therefore
+be changed between two events.
+
 Resets
 ------
 
 Each reset is asynchronous at its port and released synchronously inside
-its own domain.
+its own domain. Each reset must be held low for at least three cycles of its
+own clock. It takes effect from the third rising edge of its clock after the
+port falls.
 
 A core reset alone discards every event in flight, so none of them sends a
 jet. A reset that arrives while an event's words are leaving cuts the rest of
 them, and the receiver must discard a set of fewer than three words. It holds ``jet_valid`` low, returns every register to its reset value,
 clears the counters and forgets the last accepted start. Rows that arrive
-during it are ignored. The reset ends two core edges after ``core_rst_n``
-rises, when its synchronizer releases, and the first start after that is
-accepted. A
+during it are ignored. The reset ends when its synchronizer releases, and a
+start sampled on the third rising edge of ``core_clk`` after ``core_rst_n``
+rises, or later, is accepted. A reset must not begin within three cycles
+before a set of jet words, or the set may be cut. A
 request that arrives during a core reset is not acknowledged until the reset
 has ended. An acknowledge that was already raised stays high, with its read
 data, until ``cfg_req`` falls, even through a core reset.

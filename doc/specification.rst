@@ -247,8 +247,8 @@ Jet words                                   388 to 390
 
 The flow solver reports its result exactly 24 cycles after it starts, and
 pass 2 reads start in the cycle after the fit result. The refit solve ends in
-cycle 201, before the next event's fit solve starts in cycle 208 (68 + 140),
-which leaves 6 cycles spare against the bound T1 + D + 2 + Ts of the plan.
+cycle 201, 6 cycles before the next event's fit solve starts in cycle 208
+(68 + 140).
 The pass 2 of the next event runs in cycles 233 to 296, so pass 3 of this
 event starts right after it.
 

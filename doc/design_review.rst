@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+statement of work and the plan, and who worked concrete cases through it. A
+second reading of the plan added the case R2-1. Each row gives the failing
+case, its severity, the fix that the specification now carries, and the test
+or run that covers it. The runs are listed in ``runs/``, and the bench runs
+are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Every signal pin of the SRAM is on one 33.6 um edge. Nine macros turned
+       to face the core from under the top edge need 302 um of a 202 um edge,
+       and their M4 supply stripes would run parallel to the M5 straps.
+     - floorplan
+     - Macros stay upright (R0 or MY) in triplets, pin edges facing a shared
+       channel of about 8 um that opens toward the lane group.
+     - Floorplan check in CI (orientation, channels, keep-outs); sign-off
+       checks ``macros`` and ``grid``.
+   * - DR-2
+     - With a refit re-read delay of 9 rows, row 16 enters the refit sums
+       before the mask from a seed at ring 10 reaches it, so rho(8), the
+       modulation and every pass-3 jet differ from the model.
+     - function
+     - The re-read delay D is odd and at least the depth from a row's read to
+       the final mask of the row seven rows earlier. The specification derives
+       D from the built pipeline.
+     - Bench run ``edges`` (masks reaching back two rings, at the seam and
+       away from it).
+   * - DR-3
+     - With a 32-cycle solve and D of 13 to 15, the refit solve of event e
+       runs past cycle 204, when the same solver must start the fit solve of
+       event e+1.
+     - schedule
+     - Each solve takes a fixed slot of at most 24 cycles, and
+       T1 + D + 2 + Ts is at most 76.
+     - Bench run ``workload`` at 140-cycle spacing with every jet compared.
+   * - DR-4
+     - A single refit set gives the first event after a reset a reset-value
+       background, and at 280-cycle spacing gives event e+1 the background of
+       event e.
+     - function
+     - Two refit sets alternate by event parity. Each is written by its own
+       event's refit and read only by its own pass 3.
+     - Bench runs ``edges`` (first event after reset) and ``spacing`` (280
+       and 420 cycles between events with different backgrounds).
+   * - DR-5
+     - A threshold written at cycle 200 reaches the pass 3 of an event that
+       started at cycle 0 through a single latched set.
+     - function
+     - A four-entry settings file indexed by the raw-store slot. Every pass
+       and seed judgement reads its own event's entry.
+     - Bench run ``settings`` (changes between back-to-back events and a
+       write that meets an event start).
+   * - DR-6
+     - A seed at bin 0 needs bins 70 and 71 from the odd row. Judging both
+       halves together gives 36 candidates a cycle, and judging them apart
+       without held seam values counts the wrong ring in two columns.
+     - function
+     - The even half is judged on the cycle after the odd row that completes
+       it and the odd half one cycle later, with the seam values held.
+     - Bench run ``seam`` (jets at bins 0, 1, 34, 35, 36, 37, 70 and 71, and
+       a ring of alternating 100 and 50).
+   * - DR-7
+     - Pass-3 rows 0 to 9 subtracted line-buffer words that were never
+       written, and rings 30 and 31 never lost rows 54 to 57.
+     - function
+     - The window unit runs 68 steps, clears its sums at step 0, adds zero
+       rows at steps 64 to 67 and subtracts buffered rows only from step 10.
+     - Bench run ``edges`` (jets at eta 0, 1, 30 and 31) and the four-state
+       simulation.
+   * - DR-8
+     - A core reset that clears the acknowledge after the bridge's first
+       synchronizer stage has sampled it completes the access with read data
+       zero.
+     - interface
+     - Once raised, the core's acknowledge and read data hold until the
+       request falls, even through a core reset. A request during a core
+       reset waits for it to end.
+     - Bench runs ``core_reset`` and ``cfg_reset``.
+   * - DR-9
+     - At 18 lanes a spacing of 140 cycles overlaps pass 3 of the previous
+       event, and the workload gives 280 cycles per event against the limit
+       of 140.
+     - target
+     - The spacing rule counts periods. Only the 36-lane build meets the
+       completion target, and 18 lanes is a capacity fallback.
+     - A short run of the 18-lane build at its own period, outside sign-off.
+   * - DR-10
+     - Bumps 50 um apart, each fed as one point, give 3.1 to 4.2% of static
+       drop at the planned power density.
+     - target
+     - Bumps at most 40 um apart per rail, each fed as points along its pad
+       on the M9 straps.
+     - Sign-off check ``ir`` on the routed layout with those sources.
+   * - DR-11
+     - Every SRAM input needs 50 ps of hold at every corner against about
+       30 ps of clock to Q from a flop beside it, on about 1,370 pins.
+     - timing
+     - Unused data bits are tied off, the SRAM clock pins hang on the
+       register tree, and hold buffers stay in the pin channels.
+     - Sign-off check ``slack`` (hold at FF), and the hold buffer count in
+       the run records.
+   * - DR-12
+     - The plan's state comes to 19,000 to 24,000 flops, more than 31 chains
+       of 600 hold, and 18,000 scan flops alone take 6,560 um2.
+     - capacity
+     - Flops counted at 20,000 or more, chains of at most 750, and LANES kept
+       at 36 while synthesis gives at most about 110,000 cells.
+     - Cell and flop count by unit in the synthesis record, and the scan
+       shift simulation through every chain.
+   * - R2-1
+     - An event whose ``tower_valid`` drops in cycle 20, or that sees a second
+       start in cycle 40, has no defined outcome. Its missing rows leave an
+       older event's towers in the raw store, which passes 2 and 3 read.
+     - function
+     - An accepted event without 64 consecutive valid rows, or with a second
+       start among them, is broken. It is counted and sends no jets, the
+       second start is dropped and counted, and the first start still counts
+       for spacing.
+     - Bench run ``broken``.
