@@ -1,0 +1,105 @@
+# Simulation targets
+
+BENCH_TOP := gambrel_jf_tb
+BENCH_DIR := build/bench
+BENCH_SOURCES := tb/gambrel_jf_tb.sv
+STDCELL_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+DESIGN_SOURCES := $(sort $(wildcard rtl/*.v)) tb/models/fakeregfile_128x64.v $(STDCELL_SEQ_MODEL)
+CORE_PERIOD_NS := 0.7127
+SIM_THREADS := 4
+
+BENCH_RUNS := \
+	+test=workload \
+	+test=seam \
+	+test=edges \
+	+test=extremes \
+	+test=settings \
+	+test=spacing \
+	+test=broken \
+	+test=core_reset \
+	+test=cfg_reset \
+	+test=registers
+
+FOUR_STATE_RUNS := +test=workload +test=core_reset
+FOUR_STATE_SEED := 1
+SIMULATOR ?= poppy
+
+VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --top-module $(BENCH_TOP) \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN
+
+# Build the bench
+$(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_SOURCES) $(DESIGN_SOURCES)
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+	@for file in $^; do test -f $$file || { echo "missing $$file"; exit 1; }; done
+	@mkdir -p $(BENCH_DIR)/obj
+	@echo "building the bench in $(BENCH_DIR)/obj"
+	verilator $(VERILATOR_FLAGS) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $^ > $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+
+# Run every entry and require BENCH PASS as the last line before the simulator's trailer
+.PHONY: bench
+bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
+	@failed=0; total_start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+		log=$(BENCH_DIR)/$$(echo $${run#+} | tr '=' '_').log; \
+		start=$$(date +%s.%N); \
+		$(BENCH_DIR)/obj/$(BENCH_TOP) $$run +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		verdict=$$(awk '/^- (.*: Verilog \$$finish|S i m u l a t i o n)/ { exit } { line = $$0 } END { print line }' $$log); \
+		if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+			printf "%-22s pass  %6.2f s\n" "$$run" $$seconds; \
+		else \
+			printf "%-22s FAIL  %6.2f s  (exit %s, last line: %s) see %s\n" "$$run" $$seconds $$status "$$verdict" $$log; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	printf "bench total %.2f s, %d of %d runs failed\n" $$(echo "$$(date +%s.%N) - $$total_start" | bc) $$failed $(words $(BENCH_RUNS)); \
+	test $$failed -eq 0
+
+# Run the chosen entries in the four-state simulator
+$(BENCH_DIR)/four_state.f: $(BENCH_SOURCES) $(DESIGN_SOURCES)
+	@mkdir -p $(BENCH_DIR)
+	@for file in $^; do test -f $$file || { echo "missing $$file"; exit 1; }; echo $$file; done > $@
+
+.PHONY: four-state
+four-state: $(BENCH_DIR)/four_state.f
+	@failed=0; \
+	for run in $(FOUR_STATE_RUNS); do \
+		log=$(BENCH_DIR)/four_state_$$(echo $${run#+} | tr '=' '_').log; \
+		echo "four-state run $$run"; \
+		$(SIMULATOR) sim -f $(BENCH_DIR)/four_state.f --top $(BENCH_TOP) --seed $(FOUR_STATE_SEED) \
+			--threads $(SIM_THREADS) $$run +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; status=$$?; \
+		verdict=$$(awk '/^- (.*: Verilog \$$finish|S i m u l a t i o n)/ { exit } { line = $$0 } END { print line }' $$log); \
+		if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q "ERROR\|BENCH FAIL" $$log; then \
+			echo "$$run pass"; \
+		else \
+			echo "$$run FAIL (exit $$status, last line: $$verdict) see $$log"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	test $$failed -eq 0
+
+# Show that the bench fails on a corrupted expected jet word and on shifted rows
+.PHONY: bench-bad-input
+bench-bad-input: $(BENCH_DIR)/obj/$(BENCH_TOP)
+	@rm -rf $(BENCH_DIR)/bad_jets $(BENCH_DIR)/bad_rows
+	@mkdir -p $(BENCH_DIR)/bad_jets $(BENCH_DIR)/bad_rows
+	@cp tests/cases/workload.* $(BENCH_DIR)/bad_jets/
+	@cp tests/cases/workload.* $(BENCH_DIR)/bad_rows/
+	@echo "corrupting the last digit of event 0, word 0 in a copy of the expected jets"
+	@awk 'NR == 2 { last = substr($$0, length($$0)); $$0 = substr($$0, 1, length($$0) - 1) (last == "0" ? "1" : "0") } { print }' \
+		tests/cases/workload.jets.hex > $(BENCH_DIR)/bad_jets/workload.jets.hex
+	@echo "rotating the rows of event 2 by one row in a copy of the rows"
+	@awk 'NR >= 130 && NR <= 193 { row[NR] = $$0; if (NR == 193) { for (i = 131; i <= 193; i++) print row[i]; print row[130] } next } { print }' \
+		tests/cases/workload.rows.hex > $(BENCH_DIR)/bad_rows/workload.rows.hex
+	@failed=0; \
+	for copy in bad_jets bad_rows; do \
+		log=$(BENCH_DIR)/$$copy.log; \
+		$(BENCH_DIR)/obj/$(BENCH_TOP) +test=workload +cases=$(BENCH_DIR)/$$copy +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
+		if grep -q "^BENCH FAIL" $$log && grep -q "^ERROR" $$log; then \
+			echo "$$copy: the bench fails as it must"; grep -m 1 "^ERROR" $$log; \
+		else \
+			echo "$$copy: the bench did not fail, see $$log"; failed=1; \
+		fi; \
+	done; \
+	test $$failed -eq 0
