@@ -28,11 +28,11 @@ Port                Dir    Clock       Function
 ``cfg_ack``         out    cfg_clk     acknowledge
 ``cfg_rdata[31:0]`` out    cfg_clk     read data, valid while ``cfg_ack``
 ``scan_en``         in     both        scan shift enable
-``scan_in[31:0]``   in     both        scan chain inputs
-``scan_out[31:0]``  out    both        scan chain outputs
+``scan_in[39:0]``   in     both        scan chain inputs
+``scan_out[39:0]``  out    both        scan chain outputs
 ==================  =====  ==========  =====================================
 
-Scan chains 0 to 30 are clocked by ``core_clk`` and chain 31 by ``cfg_clk``.
+Scan chains 0 to 38 are clocked by ``core_clk`` and chain 39 by ``cfg_clk``.
 ``scan_en`` is held low in functional operation.
 
 Rows in

@@ -77,8 +77,11 @@ The trigonometric table holds four entries for every bin, with the bin centre
 
 Here ``round`` is to the nearest integer, halves away from zero, evaluated in
 double precision. The table is a constant of the design.
-``scripts/trig_table.tcl`` writes it into ``rtl/trig_table.v``, and the model
-computes the same values.
+``scripts/trig_table.tcl`` writes bins 0 to 17 into ``rtl/trig_table.v``, and
+the model computes all 72 bins. The solver folds the other bins onto the first
+18 by the symmetries of the two harmonics, which the rounded table keeps
+exactly: ``T_c2`` and ``T_s2`` repeat every 36 bins and change sign every 18,
+and ``T_c3`` and ``T_s3`` repeat every 24 bins and change sign every 12.
 
 The Fourier sums and the coefficients are, for ``j`` in ``c2, s2, c3, s3``:
 
@@ -214,8 +217,11 @@ high. No other signal crosses between the domains.
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop. There are 32 chains of at most 750 flops: chains 0
-to 30 on ``core_clk`` and chain 31 on ``cfg_clk``. Chains are stitched by
+Every flop is a scan flop. There are 40 chains of at most 750 flops: chains 0
+to 38 on ``core_clk`` and chain 39 on ``cfg_clk``. The count follows from the
+first full synthesis, which gave 28,264 flops. The 31 core chains of the plan
+would have held 910 flops each, so the core domain takes 39 chains of about
+725. Chains are stitched by
 placement, and no chain ends on the first stage of a synchronizer. The kit's
 scan flop has only an inverted output, so each chain inverts at every stage.
 

@@ -33,7 +33,7 @@ model: $(MODEL_BUILD)/check_model $(MODEL_BUILD)/gen_cases $(MODEL_BUILD)/jetfin
 
 	@echo "model: comparing the trigonometric table with $(MODEL_TRIG_RTL)"
 	@$(MODEL_BUILD)/jetfind -t \
-		| awk 'NR > 1 { print $$1, "cos2", $$2, "sin2", $$3, "cos3", $$4, "sin3", $$5 }' \
+		| awk 'NR > 1 && NR <= 19 { print $$1, "cos2", $$2, "sin2", $$3, "cos3", $$4, "sin3", $$5 }' \
 		> $(MODEL_BUILD)/trig_model.txt
 	@awk '/7.d[0-9]+ *:/ { line = $$0; gsub(/12.sd/, "", line); gsub(/7.d/, "", line); \
 		gsub(/[:;=]/, " ", line); split(line, f, " "); \
@@ -41,7 +41,7 @@ model: $(MODEL_BUILD)/check_model $(MODEL_BUILD)/gen_cases $(MODEL_BUILD)/jetfin
 		$(MODEL_TRIG_RTL) > $(MODEL_BUILD)/trig_rtl.txt
 	@diff $(MODEL_BUILD)/trig_model.txt $(MODEL_BUILD)/trig_rtl.txt \
 		|| { echo "model: $(MODEL_TRIG_RTL) differs from the model's table"; exit 1; }
-	@echo "model: all 72 table rows match"
+	@echo "model: the 18 table rows that the solver reads match"
 
 	@echo "model: regenerating the cases into $(MODEL_BUILD)/cases"
 	rm -rf $(MODEL_BUILD)/cases $(MODEL_BUILD)/replay

@@ -24,8 +24,8 @@ module gambrel_jf #(
   output [31:0]  cfg_rdata,
 
   input          scan_en,
-  input  [31:0]  scan_in,
-  output [31:0]  scan_out
+  input  [39:0]  scan_in,
+  output [39:0]  scan_out
 );
 
   // Resets
@@ -427,6 +427,6 @@ module gambrel_jf #(
   );
 
   // Scan chains are stitched after synthesis
-  assign scan_out = 32'd0;
+  assign scan_out = 40'd0;
 
 endmodule

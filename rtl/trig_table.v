@@ -28,60 +28,6 @@ module trig_table (
       7'd15: begin cos2 = -12'sd1855; sin2 = 12'sd865; cos3 = -12'sd1246; sin3 = -12'sd1624; end
       7'd16: begin cos2 = -12'sd1977; sin2 = 12'sd530; cos3 = -12'sd783; sin3 = -12'sd1891; end
       7'd17: begin cos2 = -12'sd2039; sin2 = 12'sd178; cos3 = -12'sd267; sin3 = -12'sd2029; end
-      7'd18: begin cos2 = -12'sd2039; sin2 = -12'sd178; cos3 = 12'sd267; sin3 = -12'sd2029; end
-      7'd19: begin cos2 = -12'sd1977; sin2 = -12'sd530; cos3 = 12'sd783; sin3 = -12'sd1891; end
-      7'd20: begin cos2 = -12'sd1855; sin2 = -12'sd865; cos3 = 12'sd1246; sin3 = -12'sd1624; end
-      7'd21: begin cos2 = -12'sd1677; sin2 = -12'sd1174; cos3 = 12'sd1624; sin3 = -12'sd1246; end
-      7'd22: begin cos2 = -12'sd1447; sin2 = -12'sd1447; cos3 = 12'sd1891; sin3 = -12'sd783; end
-      7'd23: begin cos2 = -12'sd1174; sin2 = -12'sd1677; cos3 = 12'sd2029; sin3 = -12'sd267; end
-      7'd24: begin cos2 = -12'sd865; sin2 = -12'sd1855; cos3 = 12'sd2029; sin3 = 12'sd267; end
-      7'd25: begin cos2 = -12'sd530; sin2 = -12'sd1977; cos3 = 12'sd1891; sin3 = 12'sd783; end
-      7'd26: begin cos2 = -12'sd178; sin2 = -12'sd2039; cos3 = 12'sd1624; sin3 = 12'sd1246; end
-      7'd27: begin cos2 = 12'sd178; sin2 = -12'sd2039; cos3 = 12'sd1246; sin3 = 12'sd1624; end
-      7'd28: begin cos2 = 12'sd530; sin2 = -12'sd1977; cos3 = 12'sd783; sin3 = 12'sd1891; end
-      7'd29: begin cos2 = 12'sd865; sin2 = -12'sd1855; cos3 = 12'sd267; sin3 = 12'sd2029; end
-      7'd30: begin cos2 = 12'sd1174; sin2 = -12'sd1677; cos3 = -12'sd267; sin3 = 12'sd2029; end
-      7'd31: begin cos2 = 12'sd1447; sin2 = -12'sd1447; cos3 = -12'sd783; sin3 = 12'sd1891; end
-      7'd32: begin cos2 = 12'sd1677; sin2 = -12'sd1174; cos3 = -12'sd1246; sin3 = 12'sd1624; end
-      7'd33: begin cos2 = 12'sd1855; sin2 = -12'sd865; cos3 = -12'sd1624; sin3 = 12'sd1246; end
-      7'd34: begin cos2 = 12'sd1977; sin2 = -12'sd530; cos3 = -12'sd1891; sin3 = 12'sd783; end
-      7'd35: begin cos2 = 12'sd2039; sin2 = -12'sd178; cos3 = -12'sd2029; sin3 = 12'sd267; end
-      7'd36: begin cos2 = 12'sd2039; sin2 = 12'sd178; cos3 = -12'sd2029; sin3 = -12'sd267; end
-      7'd37: begin cos2 = 12'sd1977; sin2 = 12'sd530; cos3 = -12'sd1891; sin3 = -12'sd783; end
-      7'd38: begin cos2 = 12'sd1855; sin2 = 12'sd865; cos3 = -12'sd1624; sin3 = -12'sd1246; end
-      7'd39: begin cos2 = 12'sd1677; sin2 = 12'sd1174; cos3 = -12'sd1246; sin3 = -12'sd1624; end
-      7'd40: begin cos2 = 12'sd1447; sin2 = 12'sd1447; cos3 = -12'sd783; sin3 = -12'sd1891; end
-      7'd41: begin cos2 = 12'sd1174; sin2 = 12'sd1677; cos3 = -12'sd267; sin3 = -12'sd2029; end
-      7'd42: begin cos2 = 12'sd865; sin2 = 12'sd1855; cos3 = 12'sd267; sin3 = -12'sd2029; end
-      7'd43: begin cos2 = 12'sd530; sin2 = 12'sd1977; cos3 = 12'sd783; sin3 = -12'sd1891; end
-      7'd44: begin cos2 = 12'sd178; sin2 = 12'sd2039; cos3 = 12'sd1246; sin3 = -12'sd1624; end
-      7'd45: begin cos2 = -12'sd178; sin2 = 12'sd2039; cos3 = 12'sd1624; sin3 = -12'sd1246; end
-      7'd46: begin cos2 = -12'sd530; sin2 = 12'sd1977; cos3 = 12'sd1891; sin3 = -12'sd783; end
-      7'd47: begin cos2 = -12'sd865; sin2 = 12'sd1855; cos3 = 12'sd2029; sin3 = -12'sd267; end
-      7'd48: begin cos2 = -12'sd1174; sin2 = 12'sd1677; cos3 = 12'sd2029; sin3 = 12'sd267; end
-      7'd49: begin cos2 = -12'sd1447; sin2 = 12'sd1447; cos3 = 12'sd1891; sin3 = 12'sd783; end
-      7'd50: begin cos2 = -12'sd1677; sin2 = 12'sd1174; cos3 = 12'sd1624; sin3 = 12'sd1246; end
-      7'd51: begin cos2 = -12'sd1855; sin2 = 12'sd865; cos3 = 12'sd1246; sin3 = 12'sd1624; end
-      7'd52: begin cos2 = -12'sd1977; sin2 = 12'sd530; cos3 = 12'sd783; sin3 = 12'sd1891; end
-      7'd53: begin cos2 = -12'sd2039; sin2 = 12'sd178; cos3 = 12'sd267; sin3 = 12'sd2029; end
-      7'd54: begin cos2 = -12'sd2039; sin2 = -12'sd178; cos3 = -12'sd267; sin3 = 12'sd2029; end
-      7'd55: begin cos2 = -12'sd1977; sin2 = -12'sd530; cos3 = -12'sd783; sin3 = 12'sd1891; end
-      7'd56: begin cos2 = -12'sd1855; sin2 = -12'sd865; cos3 = -12'sd1246; sin3 = 12'sd1624; end
-      7'd57: begin cos2 = -12'sd1677; sin2 = -12'sd1174; cos3 = -12'sd1624; sin3 = 12'sd1246; end
-      7'd58: begin cos2 = -12'sd1447; sin2 = -12'sd1447; cos3 = -12'sd1891; sin3 = 12'sd783; end
-      7'd59: begin cos2 = -12'sd1174; sin2 = -12'sd1677; cos3 = -12'sd2029; sin3 = 12'sd267; end
-      7'd60: begin cos2 = -12'sd865; sin2 = -12'sd1855; cos3 = -12'sd2029; sin3 = -12'sd267; end
-      7'd61: begin cos2 = -12'sd530; sin2 = -12'sd1977; cos3 = -12'sd1891; sin3 = -12'sd783; end
-      7'd62: begin cos2 = -12'sd178; sin2 = -12'sd2039; cos3 = -12'sd1624; sin3 = -12'sd1246; end
-      7'd63: begin cos2 = 12'sd178; sin2 = -12'sd2039; cos3 = -12'sd1246; sin3 = -12'sd1624; end
-      7'd64: begin cos2 = 12'sd530; sin2 = -12'sd1977; cos3 = -12'sd783; sin3 = -12'sd1891; end
-      7'd65: begin cos2 = 12'sd865; sin2 = -12'sd1855; cos3 = -12'sd267; sin3 = -12'sd2029; end
-      7'd66: begin cos2 = 12'sd1174; sin2 = -12'sd1677; cos3 = 12'sd267; sin3 = -12'sd2029; end
-      7'd67: begin cos2 = 12'sd1447; sin2 = -12'sd1447; cos3 = 12'sd783; sin3 = -12'sd1891; end
-      7'd68: begin cos2 = 12'sd1677; sin2 = -12'sd1174; cos3 = 12'sd1246; sin3 = -12'sd1624; end
-      7'd69: begin cos2 = 12'sd1855; sin2 = -12'sd865; cos3 = 12'sd1624; sin3 = -12'sd1246; end
-      7'd70: begin cos2 = 12'sd1977; sin2 = -12'sd530; cos3 = 12'sd1891; sin3 = -12'sd783; end
-      7'd71: begin cos2 = 12'sd2039; sin2 = -12'sd178; cos3 = 12'sd2029; sin3 = -12'sd267; end
       default: begin cos2 = 12'sd0; sin2 = 12'sd0; cos3 = 12'sd0; sin3 = 12'sd0; end
     endcase
   end

@@ -27,7 +27,10 @@ puts $file "  always @(*) begin"
 puts $file "    case (phi)"
 
 # Round 2047 cos and sin of the bin centre, halves away from zero
-for {set p 0} {$p < 72} {incr p} {
+# The solver folds the other bins onto these by the harmonics' symmetries, so
+# only the first quarter period of the second harmonic is held.
+set bins 18
+for {set p 0} {$p < $bins} {incr p} {
     set theta [expr {2.0 * $pi * ($p + 0.5) / 72.0}]
     set c2 [expr {round(2047.0 * cos(2.0 * $theta))}]
     set s2 [expr {round(2047.0 * sin(2.0 * $theta))}]
@@ -43,4 +46,4 @@ puts $file "  end"
 puts $file ""
 puts $file "endmodule"
 close $file
-puts "trig_table: wrote rtl/trig_table.v with 72 bins"
+puts "trig_table: wrote rtl/trig_table.v with $bins bins"

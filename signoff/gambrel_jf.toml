@@ -35,3 +35,9 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset port is sampled by its own two-flop synchronizer and then used synchronously"
+
+# Coverage
+[[coverage.exclude]]
+module = "jet_sorter"
+text = ["layer_span ="]
+reason = "layer_span is a constant function that sizes the sorting network while it is elaborated, and no hardware comes from its case items"
