@@ -15,12 +15,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Measure cells and macros
+# Each flop counts at the size of its scan twin, which replaces it before placement, so the
+# 55% includes the scan flops' extra width, about five points of utilization here.
+set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
 set cell_count 0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive flavor]} {
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -30,7 +36,7 @@ foreach inst [$block getInsts] {
         incr cell_count
     }
 }
-puts [format "floorplan: %d cells of %.1f um2, %d macros of %.1f um2" $cell_count $cell_area [llength $macros] $macro_area]
+puts [format "floorplan: %d cells of %.1f um2 with scan flops, %d macros of %.1f um2" $cell_count $cell_area [llength $macros] $macro_area]
 if {[llength $macros] != 18} {
     error "floorplan: expected 18 register file macros, found [llength $macros]"
 }
@@ -112,7 +118,6 @@ for {set group 0} {$group < 6} {incr group} {
 set channel 8.0
 set back_gap 0.54
 set corridor 10.8
-set site_width 0.054
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
@@ -130,10 +135,75 @@ set triplet_place {
 }
 set triplet_column {0 0 1 1 4 1}
 
+# Find the M5 tracks and the register file's pin column
+# The signal pins are M4 stubs in one column along a side edge of the macro.
+set tech [ord::get_db_tech]
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set track_origin [lindex $m5_tracks 0]
+set track_step [expr {[lindex $m5_tracks 1] - $track_origin}]
+set site_step [[[lindex [$block getRows] 0] getSite] getWidth]
+set macro_width_dbu [$macro_master getWidth]
+set column_low $macro_width_dbu
+set column_high 0
+foreach mterm [$macro_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set column_low [expr {min($column_low, [$box xMin])}]
+            set column_high [expr {max($column_high, [$box xMax])}]
+        }
+    }
+}
+if {$column_low + $column_high < $macro_width_dbu} {
+    set inner_edge $column_high
+    set inward 1
+} else {
+    set inner_edge $column_low
+    set inward -1
+}
+puts [format "floorplan: macro pin column %.3f-%.3f um, M5 tracks every %.3f um from %.3f um" \
+          [expr {double($column_low) / $dbu}] [expr {double($column_high) / $dbu}] \
+          [expr {double($track_step) / $dbu}] [expr {double($track_origin) / $dbu}]]
+
+# Give the distance from a placed macro's pin column to the next M5 track inside it
+proc pin_track_clearance {x orientation} {
+    global inner_edge inward macro_width_dbu track_origin track_step
+    if {$orientation eq "R0"} {
+        set edge [expr {$x + $inner_edge}]
+        set direction $inward
+    } else {
+        set edge [expr {$x + $macro_width_dbu - $inner_edge}]
+        set direction [expr {-$inward}]
+    }
+    return [expr {($direction * ($track_origin - $edge)) % $track_step}]
+}
+
+# Move a macro site by site until its pins route cleanly
+# The router left pin access violations where an M5 track crossed the pin column or ran
+# along either of its edges, and routed clean where the nearest track inside the macro
+# stood 6 to 20 nm past the column. A site is 9/8 of a track, so one of every 8 sites
+# in a row gives each phase.
+set clearance_low [expr {round(0.006 * $dbu)}]
+set clearance_high [expr {round(0.020 * $dbu)}]
+proc pin_phase_site {x orientation direction} {
+    global site_step clearance_low clearance_high
+    for {set step 0} {$step < 16} {incr step} {
+        set clearance [pin_track_clearance $x $orientation]
+        if {$clearance >= $clearance_low && $clearance <= $clearance_high} {
+            return $x
+        }
+        set x [expr {$x + $direction * $site_step}]
+    }
+    error "floorplan: no site gives the macro pins a clean M5 phase"
+}
+
 # Place the triplets
 # Raw A and raw B face one pin channel, and the line buffer stands back to back with raw B, its pins toward the middle of the lane network.
 # The g5 triplet stands a corridor above the notch, which leaves the tower bus room to reach the inner corner.
 # Macros sit on the 0.048 um M4 grid in y so that their pins lie on tracks, which leaves a gap of less than a row at the core edge.
+# A triplet is packed from its anchored side, and each macro moves away from that side to its nearest clean pin phase, so channels only widen.
 foreach {group edge anchor} $triplet_place {
     switch $anchor {
         column {set x [expr {$network_left + $column_width * ([dict get $triplet_column $group] + 0.5) - $triplet_width / 2.0}]}
@@ -150,15 +220,35 @@ foreach {group edge anchor} $triplet_place {
     } else {
         set order [list line_buffer R0 $back_gap raw_b MY $channel raw_a R0]
     }
-    set offsets {0.0}
-    foreach gap [list [lindex $order 2] [lindex $order 5]] {
-        lappend offsets [expr {[lindex $offsets end] + $site_width * ceil(($macro_width + $gap) / $site_width - 1e-6)}]
+
+    set roles [list [lindex $order 0] [lindex $order 3] [lindex $order 6]]
+    set orientations [list [lindex $order 1] [lindex $order 4] [lindex $order 7]]
+    set gaps [list [lindex $order 2] [lindex $order 5]]
+    set places {}
+    if {$anchor eq "right"} {
+        set limit [expr {round($core_right * $dbu)}]
+        foreach index {2 1 0} {
+            set x [expr {$site_step * (($limit - $macro_width_dbu) / $site_step)}]
+            set x [pin_phase_site $x [lindex $orientations $index] -1]
+            lappend places [lindex $roles $index] [lindex $orientations $index] $x
+            if {$index > 0} {
+                set limit [expr {$x - round([lindex $gaps [expr {$index - 1}]] * $dbu)}]
+            }
+        }
+    } else {
+        set limit [expr {round($x * $dbu)}]
+        foreach index {0 1 2} {
+            set x [expr {$site_step * (($limit + $site_step - 1) / $site_step)}]
+            set x [pin_phase_site $x [lindex $orientations $index] 1]
+            lappend places [lindex $roles $index] [lindex $orientations $index] $x
+            if {$index < 2} {
+                set limit [expr {$x + $macro_width_dbu + round([lindex $gaps $index] * $dbu)}]
+            }
+        }
     }
-    set span [expr {[lindex $offsets end] + $macro_width}]
-    set x [expr {$site_width * floor(min($x, $core_right - $span) / $site_width + 1e-6)}]
-    foreach {role orientation gap} $order offset $offsets {
+    foreach {role orientation x} $places {
         set inst $macro($group,$role)
-        place_macro -macro_name [$inst getName] -location [list [expr {$x + $offset}] $y] -orientation $orientation -exact
+        place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] $y] -orientation $orientation -exact
     }
 }
 
@@ -167,9 +257,13 @@ foreach inst $macros {
     set box [$inst getBBox]
     set x [expr {double([$box xMin]) / $dbu}]
     set y [expr {double([$box yMin]) / $dbu}]
-    puts [format "floorplan: macro %-45s %8.3f %8.3f %s" [$inst getName] $x $y [$inst getOrient]]
+    set clearance [expr {double([pin_track_clearance [$box xMin] [$inst getOrient]]) / $dbu}]
+    puts [format "floorplan: macro %-45s %8.3f %8.3f %s, next M5 track %.3f um past its pins" [$inst getName] $x $y [$inst getOrient] $clearance]
     if {$x < $notch_width && $y < $notch_height} {
         error "floorplan: macro [$inst getName] lies in the notch"
+    }
+    if {[$box xMin] < round($margin_x * $dbu) || [$box xMax] > round($core_right * $dbu)} {
+        error "floorplan: macro [$inst getName] stands outside the core"
     }
 }
 
@@ -195,7 +289,6 @@ foreach left_box $boxes {
 # The router treats the notch as an obstruction and marks a pin that touches it, so these pins stand 0.096 um inside the die, clear of M4's wide-metal spacing.
 set pin_margin 1.0
 set slots 181
-set x_step_pin [expr {($notch_width - 2 * $pin_margin) / $slots}]
 set y_step_pin [expr {($notch_height - 2 * $pin_margin) / $slots}]
 set top_pins {}
 set side_pins [list tower_valid]
@@ -211,10 +304,38 @@ for {set lane 0} {$lane < 36} {incr lane} {
 lappend top_pins tower_start
 set pin_length 0.144
 set notch_clearance 0.096
+
+# Keep the top pins out of the core M5 straps' shadow
+# The straps end just above the notch and over the pins' ends, and a pin within 0.2 um of one
+# left M3 spacing violations. The pins take M3 tracks at least strap_clearance from every strap,
+# spread evenly over the free tracks, so the lanes keep their order and their bits together.
+set strap_clearance 0.4
+set strap_centers {}
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+for {set strap_x [expr {$core_left + $m5_strap_offset}]} {$strap_x < $notch_width + $strap_clearance} {set strap_x [expr {$strap_x + $m5_strap_pitch / 2}]} {
+    lappend strap_centers $strap_x
+}
+set free_tracks {}
+foreach track [[$block findTrackGrid [$tech findLayer $pin_layer_vertical]] getGridX] {
+    set x [expr {double($track) / $dbu}]
+    if {$x < $pin_margin || $x > $notch_width - $pin_margin} {
+        continue
+    }
+    set clear 1
+    foreach strap_x $strap_centers {
+        if {abs($x - $strap_x) < $strap_clearance} {
+            set clear 0
+        }
+    }
+    if {$clear} {
+        lappend free_tracks $x
+    }
+}
+puts "floorplan: [llength $top_pins] pins on [llength $free_tracks] free tracks of the notch's top edge, clear of [llength $strap_centers] straps"
+
 set slot 0
 foreach pin $top_pins {
-    set x [expr {$pin_margin + ($slot + 0.5) * $x_step_pin}]
-    set x [expr {0.009 + 0.036 * round(($x - 0.009) / 0.036)}]
+    set x [lindex $free_tracks [expr {int(($slot + 0.5) * [llength $free_tracks] / [llength $top_pins])}]]
     place_pin -pin_name $pin -layer $pin_layer_vertical -location [list $x [expr {$notch_height + $notch_clearance + $pin_length / 2}]] \
         -pin_size [list 0.018 $pin_length]
     incr slot

@@ -28,5 +28,9 @@ set hidden {}
 foreach layer {M1 M2 M8 M9} {
     lappend hidden -display_option [list Layers/$layer false]
 }
+
+# Hide the signal wires of a routed layout
+# Once routed, they cover the whole die, so the picture keeps cells, macros, straps and the clock nets.
+lappend hidden -display_option {Nets/Signal false}
 save_image -resolution $microns_per_pixel {*}$hidden $picture
 puts "picture: wrote $picture from $layout"

@@ -17,8 +17,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # At about 70 mW plus 1 mW a memory the block draws near 130 mA a rail at 0.7 V, against a limit of 21 mV (3%) a rail.
 # M6 repeats every 5.4 um and M5 every 10.8 um, since M6 and the M5 to M6 crossings hold most of the drop below the mesh, and M7 at 21.6 um takes about one track in eighteen.
 # The 1.6 um M8 and M9 straps every 8 um put two straps of each rail under every 16 um pad.
-set m5_width 0.12
-set m5_pitch 10.8
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
@@ -31,7 +29,7 @@ set mesh_pitch 8.0
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 2.0
@@ -49,10 +47,41 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Build the macro grid
 # The register files bring their supply as horizontal M4 stripes, so vertical M5 straps cross them and reach the core's M6.
 define_pdn_grid -name memories -macro -cells fakeregfile_128x64 -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid memories -layer M5 -width $m5_width -pitch 2.0 -offset 1.0
+add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -pitch 2.0 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
+
+# Count pins in the shadow of an M5 strap
+# A strap that ends over a vertical pin within a few tenths of a micron crowds its M3 access.
+set straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+                lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+set shadowed {}
+set reach [expr {round(0.3 * $dbu)}]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne $pin_layer_vertical} {
+                continue
+            }
+            foreach strap $straps {
+                lassign $strap x0 y0 x1 y1
+                if {[$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    lappend shadowed [$bterm getName]
+                }
+            }
+        }
+    }
+}
+puts "power_grid: [llength $shadowed] pins within 0.3 um of an M5 strap [lrange $shadowed 0 9]"
 
 # Place the chip's bumps over the block
 # Each rail's bumps stand 40 um apart in x and y, the other rail's offset by half a pitch both ways, each under a 16 um pad.

@@ -44,6 +44,13 @@ set max_clock_layer M7
 set pin_layer_vertical M3
 set pin_layer_horizontal M4
 
+# Core M5 straps
+# The power grid draws them, and the floorplan keeps the notch's pins out of their shadow.
+# VSS and VDD alternate every half pitch.
+set m5_strap_width 0.12
+set m5_strap_pitch 10.8
+set m5_strap_offset 2.7
+
 # Read Liberty for one or more corners
 proc read_corner_libraries {corners} {
     if {[llength $corners] > 1} {

@@ -26,7 +26,7 @@ set utilization_low 0.52
 set utilization_high 0.60
 set channel_low 7.0
 set channel_high 10.0
-set chain_count 32
+set chain_count 40
 set chain_length_max 750
 set macro_master fakeregfile_128x64
 set allowed_top_layer M7
@@ -426,7 +426,7 @@ report "macro channels" [expr {[llength $channel_faults] == 0}] "[llength $chann
 
 # Check the scan chains
 # A chain runs from scan_in[i] through the scan input of each flop to scan_out[i], through buffers, inverters and lockup latches.
-# Chains 0 to 30 run on core_clk and chain 31 on cfg_clk, each of at most 750 flops, and every flop sits on a chain.
+# Chains 0 to 38 run on core_clk and chain 39 on cfg_clk, each of at most 750 flops, and every flop sits on a chain.
 proc clock_root {inst} {
     set pin [$inst findITerm CLK]
     for {set step 0} {$step < 64} {incr step} {

@@ -1,0 +1,354 @@
+# Clock tree
+
+source flow/settings.tcl
+set stage_dir $build_dir/cts
+file mkdir $stage_dir
+
+# Load the placement
+read_corner_libraries {slow fast}
+read_db $build_dir/place/4_place.odb
+read_sdc constraints/func.sdc
+set_layer_resistance
+set_wire_rc -clock -layer M5
+set_thread_count 8
+
+# Leave scan_en free, as in placement
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
+set_false_path -setup -from [get_ports scan_en]
+
+# Take the macro clock pins off the clock nets
+# The tree builder would give the register files a macro tree of their own, clocked well
+# ahead of the flops around them. They are hung on leaves of the register tree instead.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# Build the tree
+# Options that only the router's own tree builder takes, such as its skew bound, come from
+# the tool hook named in PNR_HOOK.
+set tree_options {}
+if {[info exists ::env(PNR_HOOK)]} {
+  source $::env(PNR_HOOK)
+}
+set_routing_layers -clock $min_clock_layer-$max_clock_layer
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -balance_levels {*}$tree_options
+
+# Buffer a clock the tree builder left bare
+# Small clocks can come out with the port driving the registers directly, which fails
+# the clock slew and tree checks at sign-off.
+foreach clock_port {core_clk cfg_clk} {
+  set net [[$block findBTerm $clock_port] getNet]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    puts "cts: $clock_port drives $sinks clock pins directly, adding a root buffer"
+    insert_buffer -net [$net getName] -buffer_cell BUFx12_ASAP7_75t_L \
+      -buffer_name ${clock_port}_root_buffer -net_name ${clock_port}_root
+  }
+}
+
+# Find the leaves of the register tree below each clock net
+# A leaf is a net of the tree that reaches flop clock pins. Clock gates end the search,
+# so a macro never lands behind a gate.
+proc tree_leaves {root_net} {
+  set leaves {}
+  set queue [list [list $root_net 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net inversions
+    set queue [lrange $queue 1 end]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[string match SDFH* $name]} {
+        incr flops
+      } elseif {[regexp {^(BUF|INV|CKINV|CKBUF)} $name]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$inversions + [string match *INV* $name]}]]
+          }
+        }
+      }
+    }
+    if {$flops > 0 && $inversions % 2 == 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Hang each macro beside the nearest leaf of the register tree
+# Each macro gets a buffer of its own, since both clock pins together load 50 fF, which would
+# slow a leaf of flops badly. The buffer starts on the net that feeds the nearest leaf buffer.
+set dbu [$block getDbUnitsPerMicron]
+set macro_pins [dict create]
+foreach pin $macro_clock_pins {
+  lassign $pin iterm net_name
+  dict lappend macro_pins [[$iterm getInst] getName] $iterm
+  dict set macro_root [[$iterm getInst] getName] $net_name
+}
+set leaves_of [dict create]
+set macro_buffers [dict create]
+dict for {macro_name iterms} $macro_pins {
+  set net_name [dict get $macro_root $macro_name]
+  if {![dict exists $leaves_of $net_name]} {
+    dict set leaves_of $net_name [tree_leaves [$block findNet $net_name]]
+  }
+  set pin_box [[lindex $iterms 0] getBBox]
+  set best ""
+  set best_distance 1e18
+  foreach leaf [dict get $leaves_of $net_name] {
+    foreach load [$leaf getITerms] {
+      if {![$load isOutputSignal]} {
+        continue
+      }
+      set driver_box [[$load getInst] getBBox]
+      set distance [expr {abs([$driver_box xCenter] - [$pin_box xCenter]) + abs([$driver_box yCenter] - [$pin_box yCenter])}]
+      if {$distance < $best_distance} {
+        set best [$load getInst]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no register tree leaf found for $macro_name"
+  }
+
+  set buffer_name [string trim [regsub -all {[^A-Za-z0-9]+} $macro_name _] _]_clock_buffer
+  set buffer [odb::dbInst_create $block [$best getMaster] $buffer_name]
+  set leaf_net [odb::dbNet_create $block ${buffer_name}_net]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $leaf_net
+  foreach supply {VDD VSS} {
+    [$buffer findITerm $supply] connect [$block findNet $supply]
+  }
+  foreach iterm $iterms {
+    $iterm connect $leaf_net
+  }
+  $buffer setLocation [expr {int([$pin_box xCenter])}] [expr {int([$pin_box yCenter])}]
+  $buffer setPlacementStatus PLACED
+  dict set macro_buffers $macro_name $buffer
+  puts [format "cts: %s on %s, nearest leaf %s %.1f um away" $macro_name $buffer_name \
+    [$best getName] [expr {$best_distance / $dbu}]]
+}
+
+# Reorder each scan chain by clock leaf
+# A scan link between flops on different leaves sees the skew between them, and half of
+# those links needed a hold buffer, against one in twenty between flops of one leaf.
+# Each chain keeps its flops and visits each leaf once, in the order it first reached it.
+# A synchronizer pair stays together, so no chain ends on a first stage.
+set scan_order_file $build_dir/place/scan_order.txt
+set stream [open $scan_order_file]
+set chain_units [dict create]
+set pending ""
+foreach line [split [read $stream] \n] {
+  if {[llength $line] != 2} {
+    continue
+  }
+  lassign $line index name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: scan flop $name of chain $index is gone"
+  }
+  if {$pending ne ""} {
+    dict lappend chain_units $index [list $pending $inst]
+    set pending ""
+  } elseif {[string match *first_stage* $name]} {
+    set pending $inst
+  } else {
+    dict lappend chain_units $index [list $inst]
+  }
+}
+close $stream
+
+proc scan_out_input {chain} {
+  global block
+  set net [[$block findBTerm scan_out\[$chain\]] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "cts: scan_out\[$chain\] has no driver"
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "cts: scan_out\[$chain\] is not driven through buffers"
+    }
+    set upstream [$input getNet]
+    foreach iterm [$upstream getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "QN"} {
+        return $input
+      }
+    }
+    set net $upstream
+  }
+  error "cts: scan_out\[$chain\] has no chain end within 8 buffers"
+}
+
+set order_stream [open $stage_dir/scan_order.txt w]
+set links_before 0
+set links_after 0
+dict for {index units} $chain_units {
+  set flops [concat {*}$units]
+  set head [[[lindex $flops 0] findITerm SI] getNet]
+  set tail_input [scan_out_input $index]
+  set previous ""
+  foreach flop $flops {
+    if {$previous ne "" && [[$flop findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+      incr links_before
+    }
+    set previous $flop
+  }
+
+  set groups [dict create]
+  foreach unit $units {
+    dict lappend groups [[[lindex $unit 0] findITerm CLK] getNet] {*}$unit
+  }
+  set net $head
+  set previous ""
+  foreach flop [concat {*}[dict values $groups]] {
+    if {$previous ne "" && [[$flop findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+      incr links_after
+    }
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+    puts $order_stream "$index [$flop getName]"
+    set previous $flop
+  }
+  $tail_input connect $net
+}
+close $order_stream
+puts "cts: scan links between leaves cut from $links_before to $links_after"
+
+# Time with the built tree
+# Port budgets count from the mean clock arrival, so the constraints are read again now.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+
+# Give the clock arrival at a pin, midway between early and late
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner $pin]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no clock arrival found at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Move late macro clocks up the tree
+# A macro clocked a little before the flops around it eases the register file's 50 ps hold
+# requirement at its inputs, so each buffer climbs a level while it arrives after the mean.
+set target_offset -5.0
+for {set round 0} {$round < 3} {incr round} {
+  set mean [mean_clock_arrival core_clk slow]
+  set moved 0
+  dict for {macro_name buffer} $macro_buffers {
+    set offset [expr {[clock_arrival [get_pins [$buffer getName]/Y] slow] - $mean}]
+    if {$offset <= $target_offset} {
+      continue
+    }
+    set feed_driver ""
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set feed_driver [$iterm getInst]
+      }
+    }
+    if {$feed_driver eq ""} {
+      continue
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$feed_driver findITerm A] getNet]
+    incr moved
+  }
+  puts "cts: round $round moved $moved macro clock buffers up a level"
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Record skew and insertion
+foreach corner {slow fast} {
+  puts "cts: clock tree at the $corner corner"
+  foreach clock {core_clk cfg_clk} {
+    puts [format "cts: %s mean insertion %.1f ps at the %s corner" $clock [mean_clock_arrival $clock $corner] $corner]
+  }
+  report_clock_latency -corner $corner
+  report_clock_skew -setup -corner $corner
+  report_clock_skew -hold -corner $corner
+}
+
+# Compare the macro clock arrival with the register mean
+foreach corner {slow fast} {
+  set mean [mean_clock_arrival core_clk $corner]
+  set offsets {}
+  foreach pin [get_pins -hierarchical *macro/*clk] {
+    lappend offsets [expr {[clock_arrival $pin $corner] - $mean}]
+  }
+  if {[llength $offsets] != [llength $macro_clock_pins]} {
+    error "cts: [llength $offsets] macro clock pins timed, [llength $macro_clock_pins] expected"
+  }
+  puts [format "cts: macro clock pins arrive %.1f to %.1f ps from the register mean at the %s corner" \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $corner]
+}
+
+# Repair setup, then hold at both corners
+# Register file inputs need 50 ps of hold at every corner, which the hold check sees from their Liberty.
+# Most hold buffers land on scan links between neighbouring flops, whose slack sits just under
+# the margin, so a larger margin pads thousands more links.
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -corner slow -format slack_only
+report_checks -path_delay min -corner fast -format slack_only
+report_checks -path_delay min -corner slow -format slack_only
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach corner {slow fast} {
+  report_clock_latency -corner $corner
+  report_clock_skew -setup -corner $corner
+}
+
+# Write the clocked design
+write_db $stage_dir/5_cts.odb
+write_def $stage_dir/5_cts.def
+write_verilog $stage_dir/5_cts.v

@@ -1,0 +1,143 @@
+# Timing ECO
+
+source flow/settings.tcl
+set stage_dir $build_dir/eco
+file mkdir $stage_dir
+
+# Load the routed design
+read_corner_libraries {slow fast}
+read_db $build_dir/route/6_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_layer_resistance
+set_thread_count 8
+set block [ord::get_db_block]
+
+# Leave scan_en free, as in placement
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
+set_false_path -setup -from [get_ports scan_en]
+
+# Time the routed wires
+# The parasitics go through a SPEF file, which every timer reads back the same way.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/6_route.spef
+read_spef $stage_dir/6_route.spef
+puts "eco: before the repair"
+report_checks -path_delay max -corner slow -format slack_only
+report_checks -path_delay min -corner fast -format slack_only
+report_checks -path_delay min -corner slow -format slack_only
+report_tns -max
+report_tns -min
+
+# Record each net's pins and each cell's place
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+set places_before [dict create]
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair what misses on the extracted wires
+# A repair pass also pads ends that meet narrowly, thousands of scan links here, so each
+# kind of repair runs only where slack is negative. Cells that stand are locked, so
+# legalization moves only new and resized cells.
+with_output_to_variable setup_text {report_wns -max -digits 3}
+with_output_to_variable hold_text {report_wns -min -digits 3}
+if {![regexp {(-?[0-9.]+)\s*$} $setup_text -> setup_wns] || ![regexp {(-?[0-9.]+)\s*$} $hold_text -> hold_wns]} {
+  error "eco: no worst slack read from '$setup_text' and '$hold_text'"
+}
+puts "eco: worst negative slack $setup_wns setup, $hold_wns hold"
+global_route -start_incremental
+if {$setup_wns < 0} {
+  repair_timing -setup -setup_margin 0
+}
+if {$hold_wns < 0} {
+  repair_timing -hold -hold_margin 5
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+      && [lindex [dict get $places_before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name]
+    || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $places_before [$inst getName]]} {
+      set changed 1
+      continue
+    }
+    set before [dict get $places_before [$inst getName]]
+    if {[lindex $before 0] ne [$inst getLocation] || [lindex $before 1] ne [[$inst getMaster] getName]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "eco: wires taken off $touched nets"
+
+# Route the changes
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+file delete -force $stage_dir/eco_drc.rpt
+detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
+
+# Write the repaired design
+write_db $stage_dir/7_eco.odb
+write_def $stage_dir/7_eco.def
+write_verilog $stage_dir/7_eco.v
+
+# Count what the router left
+# The router writes the report even when it is clean, so a missing one means the count failed.
+if {![file exists $stage_dir/eco_drc.rpt]} {
+  error "eco: the router wrote no report $stage_dir/eco_drc.rpt"
+}
+set violations 0
+set report [open $stage_dir/eco_drc.rpt]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $report
+puts "eco: $violations router violations"
+if {$violations > 0} {
+  error "eco: $violations router violations are left, see $stage_dir/eco_drc.rpt"
+}
+
+# Time the repaired wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/7_eco.spef
+read_spef $stage_dir/7_eco.spef
+puts "eco: after the repair"
+report_checks -path_delay max -corner slow -format slack_only
+report_checks -path_delay min -corner fast -format slack_only
+report_checks -path_delay min -corner slow -format slack_only
+report_tns -max
+report_tns -min
