@@ -283,6 +283,30 @@ static int is_final_seed(int e, int ring, int bin)
     return current.debug[e].seeds3[ring][bin];
 }
 
+/* Report whether event e sends the jet of the seed at ring and bin */
+static int is_reported(int e, int ring, int bin)
+{
+    uint32_t word = gambrel_jet_word(gambrel_jet_et(current.debug[e].pass3, ring, bin), ring, bin);
+    int i;
+
+    for (i = 0; i < GAMBREL_JETS; i++)
+        if (current.jets[e][i] == word)
+            return 1;
+    return 0;
+}
+
+/* Sum the pass-3 column of bin over the five rings around ring */
+static unsigned column_window(int e, int ring, int bin)
+{
+    unsigned sum = 0;
+    int dk;
+
+    for (dk = -2; dk <= 2; dk++)
+        if (ring + dk >= 0 && ring + dk < GAMBREL_RINGS)
+            sum += current.debug[e].pass3[ring + dk][bin];
+    return sum;
+}
+
 /* Sustained traffic */
 static void make_workload(void)
 {
@@ -299,13 +323,28 @@ static void make_workload(void)
     finish_case();
 }
 
+/* Add five towers to one bin around ring, rising by 10 a ring to value at the centre */
+static void add_stack(gambrel_map tower, int ring, int bin, int value)
+{
+    int dk;
+
+    for (dk = -2; dk <= 2; dk++)
+        add_tower(tower, ring + dk, bin, value + 10 * dk);
+}
+
 /* Phi seam of the lane ring and phi wrap */
 static void make_seam(void)
 {
     static const int bins[8] = { 0, 1, 34, 35, 36, 37, 70, 71 };
+
+    /* Event, seed ring and bin, and a stacked column inside the seed's jet */
+    static const int seam_stacks[6][4] = {
+        { 8, 10, 36, 34 }, { 8, 10, 36, 35 }, { 8, 22, 71, 0 }, { 8, 22, 71, 1 },
+        { 9, 10, 37, 35 }, { 9, 22, 70, 0 },
+    };
     struct generator generator = { 0x2545f4914f6cdd1dull };
     gambrel_map *tower;
-    int e, i, p;
+    int e, i, p, large = 0;
 
     begin_case("seam");
 
@@ -356,6 +395,21 @@ static void make_seam(void)
             add_jet(*tower, random_range(&generator, 0, 31), bins[random_range(&generator, 0, 7)],
                     random_range(&generator, 80, 500), 96, 24);
     }
+
+    /* Stack five rings of large towers on the even bins beside the odd half's seam seeds */
+    tower = new_event(&default_settings);
+    add_stack(*tower, 10, 34, 880);
+    add_stack(*tower, 10, 35, 900);
+    add_tower(*tower, 10, 36, 1000);
+    add_stack(*tower, 22, 0, 885);
+    add_stack(*tower, 22, 1, 905);
+    add_tower(*tower, 22, 71, 990);
+
+    tower = new_event(&default_settings);
+    add_stack(*tower, 10, 35, 880);
+    add_tower(*tower, 10, 37, 1000);
+    add_stack(*tower, 22, 0, 885);
+    add_tower(*tower, 22, 70, 990);
     finish_case();
 
     for (e = 0; e < 2; e++) {
@@ -379,6 +433,22 @@ static void make_seam(void)
             "seam: tie across rings 11 and 12 seeds ring 11");
     require(is_final_seed(4, 21, 35) && is_final_seed(4, 26, 71),
             "seam: double-column jets seed at bins 35 and 71");
+
+    /* Check that each seam column reaches 4096 inside a reported, unsaturated jet */
+    for (i = 0; i < 6; i++) {
+        int event = seam_stacks[i][0];
+        int ring = seam_stacks[i][1];
+        int bin = seam_stacks[i][2];
+        int column = seam_stacks[i][3];
+        unsigned sum = column_window(event, ring, column);
+        unsigned et = gambrel_jet_et(current.debug[event].pass3, ring, bin);
+
+        printf("gen_cases: seam: event %d, seed at ring %d bin %d, column %d sums to %u, "
+               "jet ET %u\n", event, ring, bin, column, sum, et);
+        large += is_final_seed(event, ring, bin) && is_reported(event, ring, bin)
+                 && sum >= 4096 && et < GAMBREL_MAX_ET;
+    }
+    require(large == 6, "seam: seam columns of 4096 or more in unsaturated jets");
 }
 
 /* Build an eta-elongated 5x5 shower whose rings beside the peak never seed */
@@ -485,6 +555,9 @@ static void make_edges(void)
     }
 }
 
+/* Lower ET of each sorter pair, with complementary bits in the two events */
+static const unsigned pair_low_et[2] = { 682, 341 };
+
 /* Place isolated single towers, each 6 bins apart in its ring */
 static void add_towers(gambrel_map tower, int count, int first_value, int step)
 {
@@ -500,7 +573,7 @@ static void make_extremes(void)
     struct generator generator = { 0xbf58476d1ce4e5b9ull };
     struct gambrel_settings settings;
     gambrel_map *tower;
-    int p, dk, dp;
+    int p, dk, dp, e, i, met = 0;
 
     begin_case("extremes");
 
@@ -585,6 +658,20 @@ static void make_extremes(void)
         if (gambrel_trig_table()[GAMBREL_C2][p] > 0)
             for (dk = 0; dk < GAMBREL_RINGS; dk++)
                 add_tower(*tower, dk, p, 1023);
+
+    /* Meet two jets of one half ring in the first compares of the sorter.
+       Bins 4j and 4j + 3 of a half ring fall in candidate lanes 2j and 2j + 1,
+       which the sorter compares first. Odd pairs put the lower jet on bin 4j + 3. */
+    for (e = 0; e < 2; e++) {
+        tower = new_event(&default_settings);
+        for (i = 0; i < 6; i++) {
+            int pair = i + 2 * e;
+            int first = 36 * e + 4 * pair;
+
+            add_tower(*tower, 2 + 5 * i, first + 3 * (pair % 2), pair_low_et[e]);
+            add_tower(*tower, 2 + 5 * i, first + 3 * (1 - pair % 2), 1000 - 20 * i);
+        }
+    }
     finish_case();
 
     require(current.debug[0].fit.event_total == 0 && current.jets[0][0] == 0,
@@ -611,6 +698,24 @@ static void make_extremes(void)
             "extremes: jet threshold 1023 gives no jets");
     require(current.debug[15].seed_count2 == 0 && current.debug[15].seed_count3 > GAMBREL_JETS,
             "extremes: mask threshold 1023 masks nothing and jet threshold 0 seeds widely");
+
+    /* Check that both jets of every pair are sent with the towers' ET */
+    for (e = 0; e < 2; e++) {
+        for (i = 0; i < 6; i++) {
+            int pair = i + 2 * e;
+            int first = 36 * e + 4 * pair;
+            int ring = 2 + 5 * i;
+            int low = first + 3 * (pair % 2);
+            int high = first + 3 * (1 - pair % 2);
+
+            met += is_reported(17 + e, ring, low) && is_reported(17 + e, ring, high)
+                   && gambrel_jet_et(current.debug[17 + e].pass3, ring, low) == pair_low_et[e]
+                   && gambrel_jet_et(current.debug[17 + e].pass3, ring, high)
+                      == (unsigned)(1000 - 20 * i);
+        }
+    }
+    require(met == 12 && (pair_low_et[0] ^ pair_low_et[1]) == 1023,
+            "extremes: both jets of every sorter pair are sent, the lower ones with complementary ET bits");
 }
 
 /* Settings that change from event to event */
