@@ -156,8 +156,11 @@ dict for {macro_name iterms} $macro_pins {
 # Reorder each scan chain by clock leaf
 # A scan link between flops on different leaves sees the skew between them, and half of
 # those links needed a hold buffer, against one in twenty between flops of one leaf.
-# Each chain keeps its flops and visits each leaf once, in the order it first reached it.
-# A synchronizer pair stays together, so no chain ends on a first stage.
+# Each chain keeps its flops and visits each leaf once, in the order it first reached it,
+# except that the leaf of its last flop comes last. A synchronizer pair stays together.
+# Only SI pins are reconnected and the last flop stays last. Repair shares the inverters
+# and buffers behind that flop's QN between scan_out and functional loads, so moving the
+# scan_out path to another flop would move those loads with it.
 set scan_order_file $build_dir/place/scan_order.txt
 set stream [open $scan_order_file]
 set chain_units [dict create]
@@ -182,41 +185,14 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
-proc scan_out_input {chain} {
-  global block
-  set net [[$block findBTerm scan_out\[$chain\]] getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      error "cts: scan_out\[$chain\] has no driver"
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      error "cts: scan_out\[$chain\] is not driven through buffers"
-    }
-    set upstream [$input getNet]
-    foreach iterm [$upstream getITerms] {
-      if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "QN"} {
-        return $input
-      }
-    }
-    set net $upstream
-  }
-  error "cts: scan_out\[$chain\] has no chain end within 8 buffers"
-}
-
 set order_stream [open $stage_dir/scan_order.txt w]
 set links_before 0
 set links_after 0
 dict for {index units} $chain_units {
   set flops [concat {*}$units]
   set head [[[lindex $flops 0] findITerm SI] getNet]
-  set tail_input [scan_out_input $index]
+  set tail [lindex $flops end]
+  set tail_net [[$tail findITerm QN] getNet]
   set previous ""
   foreach flop $flops {
     if {$previous ne "" && [[$flop findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
@@ -225,13 +201,28 @@ dict for {index units} $chain_units {
     set previous $flop
   }
 
+  # Keep the last unit last, behind the other flops of its leaf
+  set tail_unit [lindex $units end]
+  set tail_leaf [[[lindex $tail_unit 0] findITerm CLK] getNet]
   set groups [dict create]
-  foreach unit $units {
+  foreach unit [lrange $units 0 end-1] {
     dict lappend groups [[[lindex $unit 0] findITerm CLK] getNet] {*}$unit
   }
+  set ordered {}
+  dict for {leaf members} $groups {
+    if {$leaf ne $tail_leaf} {
+      lappend ordered {*}$members
+    }
+  }
+  if {[dict exists $groups $tail_leaf]} {
+    lappend ordered {*}[dict get $groups $tail_leaf]
+  }
+  lappend ordered {*}$tail_unit
+
+  # Stitch SI pins only
   set net $head
   set previous ""
-  foreach flop [concat {*}[dict values $groups]] {
+  foreach flop $ordered {
     if {$previous ne "" && [[$flop findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
       incr links_after
     }
@@ -240,7 +231,9 @@ dict for {index units} $chain_units {
     puts $order_stream "$index [$flop getName]"
     set previous $flop
   }
-  $tail_input connect $net
+  if {$net ne $tail_net} {
+    error "cts: chain $index no longer ends on [$tail getName]"
+  }
 }
 close $order_stream
 puts "cts: scan links between leaves cut from $links_before to $links_after"
