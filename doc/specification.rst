@@ -291,3 +291,72 @@ Line buffer    6       pass-3 subtracted     circular, read 10 rows after
 The slot is the accepted-event number modulo 4. At most three events are in
 flight, so the slots never collide. Rows alternate between the groups, so
 each group's read port is free every other cycle for the refit re-read.
+
+Floorplan
+---------
+
+The block is an L. Its bounding box is ``W`` by ``H`` with ``W/H`` = 1.25,
+and a notch of ``0.3 W`` by ``0.35 H`` at the lower-left corner holds the link
+receiver, so the L covers 0.895 of its bounding box. The core area of the L
+is the cell area, with every flop counted at the area of its scan twin, plus
+the macro area, over 55% utilization.
+
+==============================  ============================================
+Figure                          Value at RTL freeze
+==============================  ============================================
+Cell area, scan flops counted   18,448 um2 (105,285 cells)
+Macro area                      5,056 um2 (18 SRAMs of 8.36 x 33.6 um)
+Core L wanted                   42,735 um2
+Die                             244.080 x 196.560 um (W/H 1.242)
+Bounding-box area               47,976 um2
+Notch                           73.440 x 69.120 um
+Core L                          42,684 um2, 55.1% utilization
+==============================  ============================================
+
+The height is rounded to 2.16 um, which is 8 rows and 45 M4 tracks, and the
+width to 0.432 um, which is 8 sites and 12 M3 tracks. Rounding moves the
+ratio from 1.25 to 1.242.
+
+The lane network sits at the centre in two rows of lane groups, g0 g1 g2
+over g5 g4 g3, so that every neighbour pair, the seam between g5 and g0
+included, abuts. Each group's three SRAMs (raw store A, raw store B and line
+buffer) stand on the periphery beside it: g0 to g2 under the top edge, g3 at
+the lower right, g4 on the bottom edge of the right leg and g5 on the left
+edge above the notch. Every SRAM stands upright (R0 or MY), because all its
+pins are on one long edge on M4 and its M4 supply stripes must cross the M5
+straps. Raw store A and B of a group face each other across a channel of
+8 um, which holds their capture flops and hold buffers, and the line buffer
+stands back to back with raw store B. Each SRAM is moved a few sites along
+its row until the nearest M5 track lies 6 to 20 nm past its pin column,
+because the router could not reach pins at other phases.
+
+The tower bus enters on the notch's inner edges in lane order. Lanes 0 to 17
+run along the notch's top edge on M3, from the die's left edge to the inner
+corner, and lanes 18 to 35 run down the notch's right edge on M4. Each lane's
+ten bits stay together, ``tower_start`` and ``tower_valid`` sit at the corner,
+and every pin keeps 0.4 um from the M5 straps. The jets leave on the right
+edge. The register port, the scan ports, the clocks and the resets are on the
+top edge.
+
+Power grid
+----------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails along the rows, and
+straps on M5, M6 and M7 under the chip's M8 and M9 mesh, which covers the
+block except the notch. Each SRAM is joined by M5 straps crossing its M4
+supply stripes.
+
+==========  ========  ===========================
+Layer       Width     Pitch of a VDD and VSS pair
+==========  ========  ===========================
+M5          0.12 um   10.8 um
+M6          0.288 um  5.4 um
+M7          0.544 um  21.6 um
+M8, M9      1.6 um    8.0 um
+==========  ========  ===========================
+
+The chip's bumps stand at most 40 um apart per rail on a 20 um grid centred
+on the die, VDD and VSS alternating, with 16 um pads. Each bump feeds the
+block at four points along its pad on every M9 strap of its rail under the
+pad. ``signoff/power_sources.toml`` lists those points for the drop analysis,
+which assumes 1.0 mW for each SRAM. The static drop limit is 3% per rail.

@@ -41,6 +41,11 @@ source flow/scan_stitch.tcl
 # Place for timing and routing
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
 
+# Buffer the ports
+# Every port that switches gets its own buffer beside the pin, so the block's pins see one
+# known cell and the timing at the chip's boundary does not depend on the logic behind them.
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -1,12 +1,16 @@
 # Gambrel-JF sign-off configuration
-include = "signoff/gambrel_jf.limits.toml"
+include = ["signoff/gambrel_jf.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+# Layout folder, which -D layout=FOLDER points at a kept copy of a run
+[vars]
+layout = "build"
+
 [files]
-synth = "build/synth/gambrel_jf.v"
-def = "build/finish/gambrel_jf.def"
-gds = "build/finish/gambrel_jf.gds"
+synth = "$layout/synth/gambrel_jf.v"
+def = "$layout/finish/gambrel_jf.def"
+gds = "$layout/finish/gambrel_jf.gds"
 
 # Modes
 [[mode]]
@@ -22,6 +26,12 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register field is wider than 10 bits, so write data bits 10 to 31 have nothing to load"
+
 # Scan added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
@@ -35,6 +45,17 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset port is sampled by its own two-flop synchronizer and then used synchronously"
+
+# Register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.request", "u_cfg_regs.acknowledge"]
+reason = "the request and the acknowledge of the four-phase handshake each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.request_write", "u_cfg_bridge.request_addr", "u_cfg_bridge.request_wdata", "u_cfg_regs.read_data"]
+reason = "direction, address and write data are held while the request is high, and read data while the acknowledge is high, so each is taken only after its synchronized handshake signal"
 
 # Coverage
 [[coverage.exclude]]
