@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 statement of work and the plan, and who worked concrete cases through it. A
-second reading of the plan added the case R2-1. Each row gives the failing
+second reading of the plan added the case R2-1. The rows from R3-1 on come
+from runs of the built design that changed the plan. They have not had a
+review of their own. Each row gives the failing
 case, its severity, the fix that the specification now carries, and the test
 or run that covers it. The runs are listed in ``runs/``, and the bench runs
 are named by their ``+test`` value.
@@ -128,3 +130,17 @@ are named by their ``+test`` value.
        second start is dropped and counted, and the first start still counts
        for spacing.
      - Bench run ``broken``.
+   * - R3-1
+     - The first full synthesis gave 28,264 flops. The plan's 31 core chains
+       would hold 910 flops each against the limit of 750.
+     - capacity
+     - 40 chains, 39 on ``core_clk`` of at most 699 flops and one on
+       ``cfg_clk``, on ``scan_in[39:0]`` and ``scan_out[39:0]``.
+     - The floorplan check with chains and the scan shift simulation of all
+       40 chains.
+   * - R3-2
+     - The workload draws 214 mW at TT, against the plan's 50 to 70 mW, so a
+       grid and bump pattern sized for the plan drop 5.8% on VDD.
+     - target
+     - None yet. The miss stands in ``signoff/pending`` with its figure.
+     - Sign-off check ``ir``.
