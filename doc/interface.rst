@@ -8,29 +8,29 @@ only the register port's bridge. The clocks are asynchronous to each other.
 Ports
 -----
 
-==================  =====  ==========  =====================================
-Port                Dir    Clock       Function
-==================  =====  ==========  =====================================
-``core_clk``        in                 core clock, 1.403 GHz
-``core_rst_n``      in     async       core reset, active low
-``cfg_clk``         in                 configuration clock, 100 MHz
-``cfg_rst_n``       in     async       configuration reset, active low
-``tower_start``     in     core_clk    first row of an event
-``tower_valid``     in     core_clk    row on ``tower_et`` is valid
-``tower_et[359:0]`` in     core_clk    36 towers, lane ``l`` at ``10l+9:10l``
-``jet_valid``       out    core_clk    jet word on ``jet_data`` is valid
-``jet_start``       out    core_clk    first of the event's three words
-``jet_data[103:0]`` out    core_clk    four jets, jet ``i`` at ``26i+25:26i``
-``cfg_req``         in     cfg_clk     register request
-``cfg_write``       in     cfg_clk     1 write, 0 read
-``cfg_addr[7:0]``   in     cfg_clk     register address
-``cfg_wdata[31:0]`` in     cfg_clk     write data
-``cfg_ack``         out    cfg_clk     acknowledge
-``cfg_rdata[31:0]`` out    cfg_clk     read data, valid while ``cfg_ack``
-``scan_en``         in     both        scan shift enable
-``scan_in[39:0]``   in     both        scan chain inputs
-``scan_out[39:0]``  out    both        scan chain outputs
-==================  =====  ==========  =====================================
+======================  =====  ==========  ========================================
+Port                    Dir    Clock       Function
+======================  =====  ==========  ========================================
+``core_clk``            in                 core clock, 1.403 GHz
+``core_rst_n``          in     async       core reset, active low
+``cfg_clk``             in                 configuration clock, 100 MHz
+``cfg_rst_n``           in     async       configuration reset, active low
+``tower_start``         in     core_clk    first row of an event
+``tower_valid``         in     core_clk    row on ``tower_et`` is valid
+``tower_et[359:0]``     in     core_clk    36 towers, lane ``l`` at ``10l+9:10l``
+``jet_valid``           out    core_clk    jet word on ``jet_data`` is valid
+``jet_start``           out    core_clk    first of the event's three words
+``jet_data[103:0]``     out    core_clk    four jets, jet ``i`` at ``26i+25:26i``
+``cfg_req``             in     cfg_clk     register request
+``cfg_write``           in     cfg_clk     1 write, 0 read
+``cfg_addr[7:0]``       in     cfg_clk     register address
+``cfg_wdata[31:0]``     in     cfg_clk     write data
+``cfg_ack``             out    cfg_clk     acknowledge
+``cfg_rdata[31:0]``     out    cfg_clk     read data, valid while ``cfg_ack``
+``scan_en``             in     both        scan shift enable
+``scan_in[39:0]``       in     both        scan chain inputs
+``scan_out[39:0]``      out    both        scan chain outputs
+======================  =====  ==========  ========================================
 
 Scan chains 0 to 38 are clocked by ``core_clk`` and chain 39 by ``cfg_clk``.
 ``scan_en`` is held low in functional operation.
@@ -39,7 +39,7 @@ Rows in
 -------
 
 A row is sampled on every rising edge of ``core_clk`` at which
-``tower_valid`` is high. ``tower_start`` is looked at only together with
+``tower_valid`` is    high. ``tower_start`` is looked at only together with
 ``tower_valid``. There is no backpressure.
 
 An event starts with a row that has ``tower_start`` high. Let ``c`` be the
@@ -54,7 +54,7 @@ An accepted event needs ``tower_valid`` high in each of the 63 cycles after
 its start, with ``tower_start`` low in all of them. If a row is missing, or a
 second start arrives among them, the event is broken. A broken event is
 counted in ``BROKEN_COUNT`` and sends no jets. It still counts as the last
-accepted start for the spacing rule, and a second start that broke it is
+accepted start for    the spacing rule, and a second start that broke it is
 dropped and counted in ``DROP_COUNT`` too.
 
 Jets out
@@ -62,7 +62,7 @@ Jets out
 
 Each accepted event that is not broken sends exactly three jet words on
 consecutive cycles, with ``jet_valid`` high on all three and ``jet_start``
-high on the first. Word ``w`` carries jets ``4w`` to ``4w+3`` in the order
+high on the first.    Word ``w`` carries jets ``4w`` to ``4w+3`` in the order
 given by the specification, so word 0 holds the four highest. The third word
 is launched exactly ``LATENCY`` = 390 cycles after the edge that sampled the
 start row, the same for every event. ``jet_data`` and ``jet_start`` are zero whenever ``jet_valid``
@@ -73,7 +73,7 @@ Register port
 
 The port uses a four-phase request and acknowledge handshake on ``cfg_clk``.
 The master drives ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` and raises
-``cfg_req``, holds them until it samples ``cfg_ack`` high, then lowers
+``cfg_req``, holds    them until it samples ``cfg_ack`` high, then lowers
 ``cfg_req``. ``cfg_ack`` falls after ``cfg_req`` has fallen, and the master
 must see it low before it raises the next request. Read data is valid on
 ``cfg_rdata`` while ``cfg_ack`` is high. A write returns zero on
@@ -83,32 +83,31 @@ Registers
 ---------
 
 Addresses select 32-bit registers. The counters are 32 bits wide and wrap
-from 0xFFFFFFFF to 0. Bits that are not listed read as zero and
+from 0xFFFFFFFF to    0. Bits that are not listed read as zero and
 ignore writes. Addresses that are not listed read as zero and ignore writes,
 and every access is acknowledged.
 
-=======  ==================  ====  ==========  ==============================
+=======  ==================  ====  ==========  ============================================
 Address  Name                Type  Reset       Fields
-=======  ==================  ====  ==========  ==============================
+=======  ==================  ====  ==========  ============================================
 0x00     ``ID``              RO    0x474A4601  design identifier
-0x01     ``CONTROL``         RW    0x00000003  bit 0 ``flow_enable``,
-                                               bit 1 ``mask_enable``
+0x01     ``CONTROL``         RW    0x00000003  bit 0 ``flow_enable``, bit 1 ``mask_enable``
 0x02     ``MASK_THRESHOLD``  RW    0x00000014  bits 9:0, pass-2 seed threshold
 0x03     ``JET_THRESHOLD``   RW    0x00000014  bits 9:0, pass-3 seed threshold
 0x04     ``EVENT_COUNT``     RO    0           accepted starts
 0x05     ``DROP_COUNT``      RO    0           dropped starts
 0x06     ``BROKEN_COUNT``    RO    0           broken events
-=======  ==================  ====  ==========  ==============================
+=======  ==================  ====  ==========  ============================================
 
 Settings of an event
 --------------------
 
 ``CONTROL``, ``MASK_THRESHOLD`` and ``JET_THRESHOLD`` are copied in the cycle
 that an event's start is accepted, and every step of that event uses the
-copy. A write that completes before the start row is sampled applies to that
+copy. A write that    completes before the start row is sampled applies to that
 event. A write whose handshake is still in progress when the start row
 arrives applies either to that event or to the next one; the order is free,
-but an event never sees some fields old and others new.
+but an event never    sees some fields old and others new.
 
 A counter that is read in the cycle that it counts returns either value;
 the order is free.
@@ -116,7 +115,7 @@ the order is free.
 A register access takes about 100 core cycles from request to the fall of the
 acknowledge, because the request and the acknowledge each cross a two-flop
 synchronizer. At 140-cycle spacing, only one settings register can therefore
-be changed between two events.
+be changed between    two events.
 
 Resets
 ------
@@ -126,7 +125,7 @@ its own domain. Each reset must be held low for at least three cycles of its
 own clock. It takes effect from the third rising edge of its clock after the
 port falls.
 
-A core reset alone discards every event in flight, so none of them sends a
+A core reset alone    discards every event in flight, so none of them sends a
 jet. A reset that arrives while an event's words are leaving cuts the rest of
 them, and the receiver must discard a set of fewer than three words. It holds ``jet_valid`` low, returns every register to its reset value,
 clears the counters and forgets the last accepted start. Rows that arrive
@@ -141,5 +140,5 @@ data, until ``cfg_req`` falls, even through a core reset.
 A configuration reset alone resets only the bridge: ``cfg_ack`` goes low and
 the core's registers keep their values. After it, the bridge starts no new
 request until it sees the core's acknowledge low, so an access cut by the
-reset is completed or abandoned inside the core before the next one starts.
+reset is completed    or abandoned inside the core before the next one starts.
 A write cut by a configuration reset may or may not have taken effect.

@@ -7,24 +7,99 @@ wires unless a row says otherwise. Setup is at SS (0.63 V, 100 C) and hold at
 FF, with 5% derates and 10% on the SRAMs. Figures that rest on the SRAMs'
 typical-only timing view are estimates.
 
-=====================  ==============  ========  ======  =======  ===========  =========  ==========  =========================
-Run                    Stage reached   WNS (ps)  TNS     Hold     Overflow     Router     Area (um2)  Record
-                                                 (ps)    (ps)                  DRC
-=====================  ==============  ========  ======  =======  ===========  =========  ==========  =========================
-Synthesis 08:34        synthesis       -177.7    -124k   n/a      n/a          n/a        24,608      ``synthesis.rst``
-                                       (no wire)
-Synthesis 10:25        synthesis       +25.3     0       n/a      n/a          n/a        21,410      ``synthesis.rst``
-                                       (no wire)
-Layout 10:26           route, failed   +7.7      0       +10.0    27 edges     2,613      24,942      ``layout-1-pin-access``
-                                       (global)          (global)
-Layout 10:31           route           +8.8      0       +9.5     28 edges     0          24,442      ``layout-1``, ``layout-3``
-Layout 10:37           finish          +8.3      0       +9.0     1 edge       0          24,430      ``layout-3-m6-reserve``
-Layout 10:43           finish          +1.65     0       +9.29    1 edge       0          24,503      ``layout-4-scan-area``
-Sign-off 1 on 10:43    sign-off        pass      0       pass     n/a          0          24,503      ``signoff-1.rst``
-Layout 11:57           finish          +9.83     0       +7.97    none stored  0          24,550      ``layout-5-equivalence``
-Sign-off 2 on 11:57    sign-off        see       see     see      n/a          see        24,550      ``signoff-2.rst``
-                                       record    record  record              record
-=====================  ==============  ========  ======  =======  ===========  =========  ==========  =========================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - Synthesis 08:34
+     - synthesis
+     - -177.7, no wires
+     - -124,271
+     - n/a
+     - n/a
+     - n/a
+     - 24,608
+     - ``synthesis.rst``
+   * - Synthesis 10:25
+     - synthesis
+     - +25.3, no wires
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 21,410
+     - ``synthesis.rst``
+   * - Layout 10:26
+     - route, failed
+     - +7.7, global routes
+     - 0
+     - +10.0, global routes
+     - 27 edges
+     - 2,613
+     - 24,942
+     - ``layout-1-pin-access.rst``
+   * - Layout 10:31
+     - route
+     - +8.8
+     - 0
+     - +9.5
+     - 28 edges
+     - 0
+     - 24,442
+     - ``layout-1``, ``layout-3``
+   * - Layout 10:37
+     - finish
+     - +8.3
+     - 0
+     - +9.0
+     - 1 edge
+     - 0
+     - 24,430
+     - ``layout-3-m6-reserve.rst``
+   * - Layout 10:43
+     - finish
+     - +1.65
+     - 0
+     - +9.29
+     - 1 edge
+     - 0
+     - 24,503
+     - ``layout-4-scan-area.rst``
+   * - Sign-off 1, layout 10:43
+     - stopped after 66 min
+     - met
+     - 0
+     - met
+     - n/a
+     - 0
+     - 24,503
+     - ``signoff-1.rst``
+   * - Layout 11:57
+     - finish
+     - +9.83
+     - 0
+     - +7.97
+     - none left
+     - 0
+     - 24,550
+     - ``layout-5-equivalence.rst``
+   * - Sign-off 2, layout 11:57
+     - whole run, FAIL on ir
+     - +15.5
+     - 0
+     - +8.2
+     - n/a
+     - 0
+     - 24,550
+     - ``signoff-2.rst``
 
 Layout 10:43 met timing and routed clean, but its clock tree stage had
 rewired functional logic while it reordered the scan chains, and the first

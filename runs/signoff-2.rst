@@ -39,8 +39,26 @@ gatesim        PASS     20 of 20 runs on both netlists
 power          PASS     214 mW on the workload, an estimate
 drc            PASS     100 of 500 windows; markers only in rules that
                         stock blocks also break
+routing        PASS     no marker, open or short
+mutants        PASS     26 of 30, and 18 of 20 in control logic
+clocks, sdc,   PASS     built trees, port skew, limits, every endpoint
+constrained,            constrained, every exception matched and reasoned
+exceptions
+goals          PASS     140 cycles per event, latency 390
 ir             FAIL     VDD 5.82%, VSS 3.57%, against 3%
+record         ERROR    ``runs/signoff.csv`` had no row yet
 =============  =======  ==================================================
+
+The run ended after 74 minutes with::
+
+    SIGNOFF FAIL gambrel_jf (not signed off): 27 passed; failed: ir, record;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+and these main figures::
+
+    setup_slack_ns=0.015505 hold_slack_ns=0.008201 power_mw=213.52
+    die_area_um2=47976 core_area_um2=47760 cell_area_um2=19316
+    synth_cells=1.0528e+05 wire_length_um=8.6697e+05
 
 The drop check reported::
 
@@ -61,10 +79,11 @@ session. The candidates are a finer bump pattern or wider M8 and M9 straps at
 the corners, and less power (more clock gating, and the solver and sorter,
 which hold 42% of the cells).
 
-Not judged
-----------
+Record
+------
 
-The checks ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``routing``,
-``mutants``, ``goals`` and ``record`` had not reported when this record was
-written. The mutant check passed on the same RTL and bench in its own run
-(``runs/mutants.rst``). ``runs/signoff.csv`` has not been recorded.
+The check ``record`` needs a row in ``runs/signoff.csv``, which only a run
+with ``--record`` writes. A run of the lock, size, placement, bench and goals
+checks with ``--record`` on the same layout wrote it afterwards, so the file
+holds only those checks' figures. The slack, power and drop figures of this
+run are not in it.
