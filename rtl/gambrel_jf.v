@@ -44,6 +44,37 @@ module gambrel_jf #(
     .reset_out_n (cfg_reset_n)
   );
 
+  // Pass clock
+  // With 18 lanes the passes run on every other core clock edge, and the lanes take the lower
+  // half of each row in the first cycle of a pass clock cycle and the upper half in the second.
+  // The gate runs on every edge during a core reset, so that the pass registers are reset too.
+  wire pass_clk;
+  wire pass_phase;
+
+  generate
+    if (LANES == 36) begin : full_rate
+      assign pass_clk = core_clk;
+      assign pass_phase = 1'b0;
+    end else begin : half_rate
+      reg phase;
+
+      always @(posedge core_clk)
+        if (!core_reset_n)
+          phase <= 1'b0;
+        else
+          phase <= ~phase;
+
+      clock_gate pass_gate (
+        .clk         (core_clk),
+        .enable      (phase | ~core_reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (pass_clk)
+      );
+
+      assign pass_phase = phase;
+    end
+  endgenerate
+
   // Register port
   wire        bridge_req;
   wire        bridge_write;
@@ -144,8 +175,11 @@ module gambrel_jf #(
   wire       sort_done;
   wire       send;
 
-  sequencer u_sequencer (
+  sequencer #(
+    .LANES              (LANES)
+  ) u_sequencer (
     .clk                (core_clk),
+    .pass_clk           (pass_clk),
     .rst_n              (core_reset_n),
     .start_row          (start_row),
     .event_broken       (event_broken),
@@ -190,6 +224,7 @@ module gambrel_jf #(
 
   raw_store u_raw_store (
     .clk                (core_clk),
+    .read_clk           (pass_clk),
     .write_enable       (row_valid),
     .write_address      ({newest_slot, row_index[5:1]}),
     .write_odd          (row_index[0]),
@@ -229,7 +264,7 @@ module gambrel_jf #(
   );
 
   refit_accumulator u_refit_accumulator (
-    .clk         (core_clk),
+    .clk         (pass_clk),
     .rst_n       (core_reset_n),
     .test_enable (scan_en),
     .mask        (mask),
@@ -292,7 +327,7 @@ module gambrel_jf #(
   wire [36*10-1:0] lane_modulation;
 
   background_regs u_background_regs (
-    .clk             (core_clk),
+    .clk             (pass_clk),
     .test_enable     (scan_en),
     .load_fit        (load_fit),
     .load_refit      (load_refit),
@@ -309,19 +344,60 @@ module gambrel_jf #(
   );
 
   // Subtraction lanes
-  wire [359:0] subtracted;
+  wire [359:0]               subtracted;
+  wire [12*(LANES/6)-1:0]    lane_density;
+  wire [14*(LANES/6)-1:0]    lane_density_triple;
+  wire [10*LANES-1:0]        lane_modulation_in;
+  wire [10*LANES-1:0]        lane_raw;
+  wire [10*LANES-1:0]        lane_subtracted;
 
   genvar l;
   generate
     for (l = 0; l < LANES; l = l + 1) begin : lane
       sub_lane u_sub_lane (
         .clk        (core_clk),
-        .density    (group_density[12*(l/6) +: 12]),
-        .density_triple (group_density_triple[14*(l/6) +: 14]),
-        .modulation (lane_modulation[10*l +: 10]),
-        .raw        (lane_row[10*l +: 10]),
-        .subtracted (subtracted[10*l +: 10])
+        .density    (lane_density[12*(l/6) +: 12]),
+        .density_triple (lane_density_triple[14*(l/6) +: 14]),
+        .modulation (lane_modulation_in[10*l +: 10]),
+        .raw        (lane_raw[10*l +: 10]),
+        .subtracted (lane_subtracted[10*l +: 10])
       );
+    end
+
+    if (LANES == 36) begin : whole_rows
+      assign lane_density = group_density;
+      assign lane_density_triple = group_density_triple;
+      assign lane_modulation_in = lane_modulation;
+      assign lane_raw = lane_row;
+      assign subtracted = lane_subtracted;
+    end else begin : half_rows
+      // Stage the background of each half a cycle ahead of its raw towers
+      reg [12*(LANES/6)-1:0] density_stage;
+      reg [14*(LANES/6)-1:0] triple_stage;
+      reg [10*LANES-1:0]     modulation_stage;
+
+      always @(posedge core_clk) begin
+        density_stage <= group_density[12*(LANES/6)*pass_phase +: 12*(LANES/6)];
+        triple_stage <= group_density_triple[14*(LANES/6)*pass_phase +: 14*(LANES/6)];
+        modulation_stage <= lane_modulation[10*LANES*pass_phase +: 10*LANES];
+      end
+
+      assign lane_density = density_stage;
+      assign lane_density_triple = triple_stage;
+      assign lane_modulation_in = modulation_stage;
+      assign lane_raw = lane_row[10*LANES*pass_phase +: 10*LANES];
+
+      // Join the two halves for the pass clock
+      reg [10*LANES-1:0] lower_half;
+      reg [359:0]        whole_row;
+
+      always @(posedge core_clk)
+        lower_half <= lane_subtracted;
+
+      always @(posedge pass_clk)
+        whole_row <= {lane_subtracted, lower_half};
+
+      assign subtracted = whole_row;
     end
   endgenerate
 
@@ -333,7 +409,7 @@ module gambrel_jf #(
   wire [5:0]  seed_index;
 
   seed_finder u_seed_finder (
-    .clk        (core_clk),
+    .clk        (pass_clk),
     .rst_n      (core_reset_n),
     .subtracted (subtracted),
     .row_valid  (pass_row_valid),
@@ -349,7 +425,7 @@ module gambrel_jf #(
   );
 
   exclusion_mask u_exclusion_mask (
-    .clk        (core_clk),
+    .clk        (pass_clk),
     .rst_n      (core_reset_n),
     .seed       (seed),
     .seed_valid (seed_valid),
@@ -370,7 +446,7 @@ module gambrel_jf #(
   wire [18*26-1:0] candidate;
 
   line_buffer u_line_buffer (
-    .clk           (core_clk),
+    .clk           (pass_clk),
     .write_enable  (line_write_enable),
     .write_address (line_write_address),
     .write_row     (line_write_row),
@@ -380,7 +456,7 @@ module gambrel_jf #(
   );
 
   jet_window u_jet_window (
-    .clk                (core_clk),
+    .clk                (pass_clk),
     .rst_n              (core_reset_n),
     .test_enable        (scan_en),
     .start              (window_start),
@@ -403,7 +479,7 @@ module gambrel_jf #(
   wire [12*26-1:0] jets;
 
   jet_sorter u_jet_sorter (
-    .clk             (core_clk),
+    .clk             (pass_clk),
     .rst_n           (core_reset_n),
     .test_enable     (scan_en),
     .clear           (sort_clear),

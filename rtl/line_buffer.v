@@ -15,6 +15,7 @@ module line_buffer (
     for (k = 0; k < 6; k = k + 1) begin : lane_group
       sram_2port delayed_rows (
         .clk           (clk),
+        .read_clk      (clk),
         .read_enable   (read_enable),
         .read_address  (read_address),
         .read_data     (read_row[60*k +: 60]),

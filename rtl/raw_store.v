@@ -2,6 +2,7 @@
 
 module raw_store (
   input          clk,
+  input          read_clk,
   input          write_enable,
   input  [6:0]   write_address,
   input          write_odd,
@@ -34,6 +35,7 @@ module raw_store (
 
       sram_2port even_rows (
         .clk           (clk),
+        .read_clk      (read_clk),
         .read_enable   (even_read),
         .read_address  (even_read_address),
         .read_data     (even_data),
@@ -44,6 +46,7 @@ module raw_store (
 
       sram_2port odd_rows (
         .clk           (clk),
+        .read_clk      (read_clk),
         .read_enable   (odd_read),
         .read_address  (odd_read_address),
         .read_data     (odd_data),
@@ -56,7 +59,7 @@ module raw_store (
       reg [2:0] lane_odd_delay;
       reg [2:0] refit_odd_delay;
 
-      always @(posedge clk) begin
+      always @(posedge read_clk) begin
         lane_odd_delay <= {lane_odd_delay[1:0], lane_read_odd};
         refit_odd_delay <= {refit_odd_delay[1:0], refit_read_odd};
       end

@@ -1,7 +1,10 @@
 // Event sequencer
 
-module sequencer (
+module sequencer #(
+  parameter LANES = 36
+) (
   input             clk,
+  input             pass_clk,
   input             rst_n,
 
   input             start_row,
@@ -48,6 +51,14 @@ module sequencer (
   output            send
 );
 
+  // Core cycles per lane row, and the period
+  // With 18 lanes the pass steps run on a clock of every other edge. Each is decoded over the two
+  // core cycles of an aligned age pair, so that exactly one pass clock edge takes it, and all pass
+  // steps of an event lie an even number of cycles apart, so that they fall on the same edge.
+  localparam ROW_CYCLES = 36 / LANES;
+  localparam ROW_SHIFT = ROW_CYCLES - 1;
+  localparam PERIOD = 140 * ROW_CYCLES;
+
   // Schedule, in cycles after the start row was sampled
   // The sums of the last row settle five cycles after it was sampled.
   localparam FIT_SOLVE_CYCLE = 63 + 5;
@@ -60,31 +71,38 @@ module sequencer (
   // The mask of a row is final 16 cycles after its lane read and the re-read takes 3, so 13 is the
   // shortest delay. It must be odd so that the re-read uses the group that the lanes leave free.
   localparam REFIT_DELAY = 13;
-  localparam REFIT_READ_CYCLE = PASS2_CYCLE + REFIT_DELAY;
-  localparam REFIT_SOLVE_CYCLE = REFIT_READ_CYCLE + 63 + 3 + 5;
+  localparam REFIT_READ_CYCLE = PASS2_CYCLE + REFIT_DELAY * ROW_CYCLES;
+  localparam REFIT_SOLVE_CYCLE = REFIT_READ_CYCLE + (63 + 3 + 5) * ROW_CYCLES + ROW_CYCLES - 1;
 
   // Pass 3 runs after the pass 2 of the event one period later.
-  localparam PASS3_CYCLE = PASS2_CYCLE + 140 + 64;
-  localparam SUBTRACTED_CYCLE = PASS3_CYCLE + 5;
-  localparam WINDOW_CYCLE = SUBTRACTED_CYCLE - 4;
+  localparam PASS3_CYCLE = PASS2_CYCLE + PERIOD + 64 * ROW_CYCLES;
+  localparam SUBTRACTED_CYCLE = PASS3_CYCLE + 5 * ROW_CYCLES;
+  localparam WINDOW_CYCLE = SUBTRACTED_CYCLE - 4 * ROW_CYCLES;
   localparam SORT_CLEAR_CYCLE = SUBTRACTED_CYCLE;
-  localparam SORT_FINISH_CYCLE = SUBTRACTED_CYCLE + 63 + 9 + 1;
+  localparam SORT_FINISH_CYCLE = SUBTRACTED_CYCLE + (63 + 9 + 1) * ROW_CYCLES;
+
+  // The sorter is done 12 pass clock cycles after the finish. With 18 lanes the words are sent
+  // one core cycle later still, so that every event keeps the same latency whichever edge took it.
+  localparam SEND_CYCLE = SORT_FINISH_CYCLE + 12 * ROW_CYCLES + ROW_CYCLES - 1;
+  localparam RETIRE_CYCLE = (LANES == 36) ? SORT_FINISH_CYCLE : SEND_CYCLE;
+  localparam AGE_BITS = $clog2(RETIRE_CYCLE + 1);
+  localparam GAP_BITS = $clog2(2 * PERIOD + 1);
 
   // Spacing check
-  reg       first_start;
-  reg [8:0] start_gap;
+  reg                first_start;
+  reg [GAP_BITS-1:0] start_gap;
 
-  assign accept = start_row & (first_start | start_gap == 9'd140 | start_gap >= 9'd280);
+  assign accept = start_row & (first_start | start_gap == PERIOD | start_gap >= 2 * PERIOD);
 
   always @(posedge clk)
     if (!rst_n) begin
       first_start <= 1'b1;
-      start_gap <= 9'd0;
+      start_gap <= 0;
     end else if (accept) begin
       first_start <= 1'b0;
-      start_gap <= 9'd1;
-    end else if (start_gap < 9'd280) begin
-      start_gap <= start_gap + 9'd1;
+      start_gap <= 1;
+    end else if (start_gap < 2 * PERIOD) begin
+      start_gap <= start_gap + 1'b1;
     end
 
   // Start counting
@@ -115,43 +133,47 @@ module sequencer (
   wire [3:0] window_hit;
   wire [3:0] sort_clear_hit;
   wire [3:0] sort_finish_hit;
+  wire [3:0] retire_hit;
 
   genvar s;
   generate
     for (s = 0; s < 4; s = s + 1) begin : event_context
-      reg       active;
-      reg       broken;
-      reg [8:0] age;
+      reg                active;
+      reg                broken;
+      reg [AGE_BITS-1:0] age;
 
       always @(posedge clk)
         if (!rst_n) begin
           active <= 1'b0;
           broken <= 1'b0;
-          age <= 9'd0;
+          age <= 0;
         end else if (accept && event_number == s) begin
           active <= 1'b1;
           broken <= 1'b0;
-          age <= 9'd1;
+          age <= 1;
         end else begin
-          if (sort_finish_hit[s])
+          if (retire_hit[s])
             active <= 1'b0;
           if (event_broken && newest_slot == s)
             broken <= 1'b1;
           if (active)
-            age <= age + 9'd1;
+            age <= age + 1'b1;
         end
 
       assign context_broken[s] = broken;
 
-      // Decode each step one cycle early
+      // Decode each step one cycle early, pass steps over a whole pass clock cycle
+      wire [AGE_BITS-1:ROW_SHIFT] pass_age = age[AGE_BITS-1:ROW_SHIFT];
+
       assign fit_solve_hit[s] = active & age == FIT_SOLVE_CYCLE - 1;
-      assign pass2_hit[s] = active & age == PASS2_CYCLE - 1;
-      assign refit_read_hit[s] = active & age == REFIT_READ_CYCLE - 1;
+      assign pass2_hit[s] = active & pass_age == (PASS2_CYCLE - 1) >> ROW_SHIFT;
+      assign refit_read_hit[s] = active & pass_age == (REFIT_READ_CYCLE - 1) >> ROW_SHIFT;
       assign refit_solve_hit[s] = active & age == REFIT_SOLVE_CYCLE - 1;
-      assign pass3_hit[s] = active & age == PASS3_CYCLE - 1;
-      assign window_hit[s] = active & age == WINDOW_CYCLE - 1;
-      assign sort_clear_hit[s] = active & age == SORT_CLEAR_CYCLE - 1;
-      assign sort_finish_hit[s] = active & age == SORT_FINISH_CYCLE - 1;
+      assign pass3_hit[s] = active & pass_age == (PASS3_CYCLE - 1) >> ROW_SHIFT;
+      assign window_hit[s] = active & pass_age == (WINDOW_CYCLE - 1) >> ROW_SHIFT;
+      assign sort_clear_hit[s] = active & pass_age == (SORT_CLEAR_CYCLE - 1) >> ROW_SHIFT;
+      assign sort_finish_hit[s] = active & pass_age == (SORT_FINISH_CYCLE - 1) >> ROW_SHIFT;
+      assign retire_hit[s] = active & age == RETIRE_CYCLE - 1;
     end
   endgenerate
 
@@ -185,8 +207,24 @@ module sequencer (
       end
     end
 
-  assign load_fit = solve_done & ~solve_refit;
-  assign load_refit = solve_done & solve_refit;
+  // Load the backgrounds on done, held for a whole pass clock cycle with 18 lanes
+  generate
+    if (LANES == 36) begin : load_on_done
+      assign load_fit = solve_done & ~solve_refit;
+      assign load_refit = solve_done & solve_refit;
+    end else begin : load_over_pass_cycle
+      reg done_held;
+
+      always @(posedge clk)
+        if (!rst_n)
+          done_held <= 1'b0;
+        else
+          done_held <= solve_done;
+
+      assign load_fit = (solve_done | done_held) & ~solve_refit;
+      assign load_refit = (solve_done | done_held) & solve_refit;
+    end
+  endgenerate
 
   // Lane pass rows
   reg       pass_active;
@@ -194,7 +232,7 @@ module sequencer (
   reg [1:0] pass_slot;
   reg [5:0] pass_row;
 
-  always @(posedge clk)
+  always @(posedge pass_clk)
     if (!rst_n) begin
       pass_active <= 1'b0;
       pass_refit <= 1'b0;
@@ -223,7 +261,7 @@ module sequencer (
   // Delay the pass rows to the seed finder
   reg [9:0] pass_delay [1:5];
 
-  always @(posedge clk)
+  always @(posedge pass_clk)
     if (!rst_n) begin
       pass_delay[1] <= 10'd0;
       pass_delay[2] <= 10'd0;
@@ -247,7 +285,7 @@ module sequencer (
   reg [1:0] refit_slot;
   reg [5:0] refit_row;
 
-  always @(posedge clk)
+  always @(posedge pass_clk)
     if (!rst_n) begin
       refit_read_enable <= 1'b0;
       refit_slot <= 2'd0;
@@ -267,7 +305,7 @@ module sequencer (
   // Delay the refit rows to the read data
   reg [6:0] refit_delay [1:3];
 
-  always @(posedge clk)
+  always @(posedge pass_clk)
     if (!rst_n) begin
       refit_delay[1] <= 7'd0;
       refit_delay[2] <= 7'd0;
@@ -284,7 +322,7 @@ module sequencer (
   // Window and sorter steps
   reg send_allowed;
 
-  always @(posedge clk)
+  always @(posedge pass_clk)
     if (!rst_n) begin
       window_start <= 1'b0;
       sort_clear <= 1'b0;
@@ -301,6 +339,20 @@ module sequencer (
   assign sort_finish_ahead = |sort_finish_hit;
 
   // A broken event is sorted like any other but never sent
-  assign send = sort_done & send_allowed;
+  generate
+    if (LANES == 36) begin : send_when_sorted
+      assign send = sort_done & send_allowed;
+    end else begin : send_at_fixed_age
+      reg send_due;
+
+      always @(posedge clk)
+        if (!rst_n)
+          send_due <= 1'b0;
+        else
+          send_due <= |(retire_hit & ~context_broken);
+
+      assign send = send_due;
+    end
+  endgenerate
 
 endmodule

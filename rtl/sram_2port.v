@@ -2,6 +2,7 @@
 
 module sram_2port (
   input         clk,
+  input         read_clk,
   input         read_enable,
   input  [6:0]  read_address,
   output [59:0] read_data,
@@ -17,9 +18,12 @@ module sram_2port (
   reg [6:0]  write_address_q;
   reg [59:0] write_data_q;
 
-  always @(posedge clk) begin
+  always @(posedge read_clk) begin
     read_enable_q <= read_enable;
     read_address_q <= read_address;
+  end
+
+  always @(posedge clk) begin
     write_enable_q <= write_enable;
     write_address_q <= write_address;
     write_data_q <= write_data;
@@ -30,7 +34,7 @@ module sram_2port (
   wire [3:0]  unused_read_data;
 
   fakeregfile_128x64 macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .wclk      (clk),
     .ren_in    (read_enable_q),
     .wen_in    (write_enable_q),
@@ -44,7 +48,7 @@ module sram_2port (
   // Capture read data beside the macro
   reg [59:0] read_data_q;
 
-  always @(posedge clk)
+  always @(posedge read_clk)
     read_data_q <= macro_read_data;
 
   assign read_data = read_data_q;
