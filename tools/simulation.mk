@@ -36,14 +36,14 @@ $(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_SOURCES) $(DESIGN_SOURCES)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $^ > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
-# Run every entry and require BENCH PASS as the last line before the simulator's trailer
-.PHONY: bench
-bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
+# Run every entry of a bench build and require BENCH PASS as the last line before the simulator's trailer
+# $(1) is the build folder, which holds the bench in obj/ and gets one log per run.
+define run_bench
 	@failed=0; total_start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
-		log=$(BENCH_DIR)/$$(echo $${run#+} | tr '=' '_').log; \
+		log=$(1)/$$(echo $${run#+} | tr '=' '_').log; \
 		start=$$(date +%s.%N); \
-		$(BENCH_DIR)/obj/$(BENCH_TOP) $$run +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; status=$$?; \
+		$(1)/obj/$(BENCH_TOP) $$run +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; status=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		verdict=$$(awk '/^- (.*: Verilog \$$finish|S i m u l a t i o n)/ { exit } { line = $$0 } END { print line }' $$log); \
 		if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
@@ -55,6 +55,31 @@ bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
 	done; \
 	printf "bench total %.2f s, %d of %d runs failed\n" $$(echo "$$(date +%s.%N) - $$total_start" | bc) $$failed $(words $(BENCH_RUNS)); \
 	test $$failed -eq 0
+endef
+
+.PHONY: bench
+bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
+	$(call run_bench,$(BENCH_DIR))
+
+# Build the bench around the 18-lane design, outside sign-off
+BENCH18_DIR := build/bench-lanes18
+BENCH18_PERIOD := 280
+
+$(BENCH18_DIR)/obj/$(BENCH_TOP): $(BENCH_SOURCES) $(DESIGN_SOURCES)
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+	@for file in $^; do test -f $$file || { echo "missing $$file"; exit 1; }; done
+	@mkdir -p $(BENCH18_DIR)/obj
+	@echo "building the 18-lane bench in $(BENCH18_DIR)/obj"
+	verilator $(VERILATOR_FLAGS) -GLANES=18 -Mdir $(BENCH18_DIR)/obj -o $(BENCH_TOP) $^ > $(BENCH18_DIR)/build.log 2>&1 \
+		|| { tail -n 30 $(BENCH18_DIR)/build.log; exit 1; }
+
+# Run every entry at 18 lanes, then require the period in the workload's figure
+.PHONY: bench-lanes18
+bench-lanes18: $(BENCH18_DIR)/obj/$(BENCH_TOP)
+	$(call run_bench,$(BENCH18_DIR))
+	@grep "^FIGURE" $(BENCH18_DIR)/test_workload.log
+	@grep -qx "FIGURE cycles_per_event $(BENCH18_PERIOD)" $(BENCH18_DIR)/test_workload.log \
+		|| { echo "bench-lanes18: the workload did not give $(BENCH18_PERIOD) cycles per event"; exit 1; }
 
 # Run the chosen entries in the four-state simulator
 $(BENCH_DIR)/four_state.f: $(BENCH_SOURCES) $(DESIGN_SOURCES)
@@ -80,22 +105,22 @@ four-state: $(BENCH_DIR)/four_state.f
 	test $$failed -eq 0
 
 # Show that the bench fails on a corrupted expected jet word and on shifted rows
-.PHONY: bench-bad-input
-bench-bad-input: $(BENCH_DIR)/obj/$(BENCH_TOP)
-	@rm -rf $(BENCH_DIR)/bad_jets $(BENCH_DIR)/bad_rows
-	@mkdir -p $(BENCH_DIR)/bad_jets $(BENCH_DIR)/bad_rows
-	@cp tests/cases/workload.* $(BENCH_DIR)/bad_jets/
-	@cp tests/cases/workload.* $(BENCH_DIR)/bad_rows/
+# $(1) is the build folder of the bench to try.
+define run_bad_input
+	@rm -rf $(1)/bad_jets $(1)/bad_rows
+	@mkdir -p $(1)/bad_jets $(1)/bad_rows
+	@cp tests/cases/workload.* $(1)/bad_jets/
+	@cp tests/cases/workload.* $(1)/bad_rows/
 	@echo "corrupting the last digit of event 0, word 0 in a copy of the expected jets"
 	@awk 'NR == 2 { last = substr($$0, length($$0)); $$0 = substr($$0, 1, length($$0) - 1) (last == "0" ? "1" : "0") } { print }' \
-		tests/cases/workload.jets.hex > $(BENCH_DIR)/bad_jets/workload.jets.hex
+		tests/cases/workload.jets.hex > $(1)/bad_jets/workload.jets.hex
 	@echo "rotating the rows of event 2 by one row in a copy of the rows"
 	@awk 'NR >= 130 && NR <= 193 { row[NR] = $$0; if (NR == 193) { for (i = 131; i <= 193; i++) print row[i]; print row[130] } next } { print }' \
-		tests/cases/workload.rows.hex > $(BENCH_DIR)/bad_rows/workload.rows.hex
+		tests/cases/workload.rows.hex > $(1)/bad_rows/workload.rows.hex
 	@failed=0; \
 	for copy in bad_jets bad_rows; do \
-		log=$(BENCH_DIR)/$$copy.log; \
-		$(BENCH_DIR)/obj/$(BENCH_TOP) +test=workload +cases=$(BENCH_DIR)/$$copy +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
+		log=$(1)/$$copy.log; \
+		$(1)/obj/$(BENCH_TOP) +test=workload +cases=$(1)/$$copy +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
 		if grep -q "^BENCH FAIL" $$log && grep -q "^ERROR" $$log; then \
 			echo "$$copy: the bench fails as it must"; grep -m 1 "^ERROR" $$log; \
 		else \
@@ -103,3 +128,11 @@ bench-bad-input: $(BENCH_DIR)/obj/$(BENCH_TOP)
 		fi; \
 	done; \
 	test $$failed -eq 0
+endef
+
+.PHONY: bench-bad-input bench-lanes18-bad-input
+bench-bad-input: $(BENCH_DIR)/obj/$(BENCH_TOP)
+	$(call run_bad_input,$(BENCH_DIR))
+
+bench-lanes18-bad-input: $(BENCH18_DIR)/obj/$(BENCH_TOP)
+	$(call run_bad_input,$(BENCH18_DIR))
