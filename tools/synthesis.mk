@@ -22,6 +22,11 @@ $(SYNTH_DIR)/gambrel_jf.v: tools/synthesis.tcl $(SYNTH_SDC) $(RTL_SOURCES)
 		$(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_SDC) $(RTL_SOURCES) 2>&1 | tee $(SYNTH_DIR)/synthesis.log'
 	cat $(SYNTH_DIR)/units.txt
 
+# Synthesize the 18-lane trial build, which sign-off does not take
+.PHONY: synth-lanes18
+synth-lanes18:
+	SYNTH_LANES=18 $(MAKE) synth SYNTH_DIR=build/synth-lanes18
+
 # Count cells and area by unit in a build that keeps unit borders
 synth_units: $(RTL_SOURCES) tools/synthesis.tcl $(SYNTH_SDC)
 	mkdir -p $(SYNTH_DIR)/units

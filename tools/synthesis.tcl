@@ -54,7 +54,13 @@ if {$build eq "units"} {
 set_thread_count $threads
 
 # Read the design and its constraints
-read_rtl -top gambrel_jf {*}$sources
+# SYNTH_LANES sets the lane count of a trial build. The delivered netlist keeps the default of 36.
+set rtl_options {}
+if {[info exists ::env(SYNTH_LANES)]} {
+    lappend rtl_options -parameter LANES=$::env(SYNTH_LANES)
+    puts "synthesis: trial build with LANES = $::env(SYNTH_LANES)"
+}
+read_rtl -top gambrel_jf {*}$rtl_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Take the clocks as ideal
