@@ -62,10 +62,18 @@ bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
 	$(call run_bench,$(BENCH_DIR))
 
 # Build the bench around the 18-lane design, outside sign-off
+# Sign-off takes no bench that overrides a parameter of the design, so only a copy of the bench
+# in the build folder hands its lane count down to the design.
 BENCH18_DIR := build/bench-lanes18
 BENCH18_PERIOD := 280
+BENCH18_INSTANCE := gambrel_jf \#(.LANES(LANES)) dut (
 
-$(BENCH18_DIR)/obj/$(BENCH_TOP): $(BENCH_SOURCES) $(DESIGN_SOURCES)
+$(BENCH18_DIR)/$(notdir $(BENCH_SOURCES)): $(BENCH_SOURCES)
+	@mkdir -p $(BENCH18_DIR)
+	sed 's/^  gambrel_jf dut ($$/  $(BENCH18_INSTANCE)/' $< > $@
+	@test $$(grep -cF '$(BENCH18_INSTANCE)' $@) -eq 1 || { echo "bench-lanes18: no single design instance to hand the lane count to in $<"; rm -f $@; exit 1; }
+
+$(BENCH18_DIR)/obj/$(BENCH_TOP): $(BENCH18_DIR)/$(notdir $(BENCH_SOURCES)) $(DESIGN_SOURCES)
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 	@for file in $^; do test -f $$file || { echo "missing $$file"; exit 1; }; done
 	@mkdir -p $(BENCH18_DIR)/obj
