@@ -96,7 +96,8 @@ are named by their ``+test`` value.
      - target
      - The spacing rule counts periods. Only the 36-lane build meets the
        completion target, and 18 lanes is a capacity fallback.
-     - A short run of the 18-lane build at its own period, outside sign-off.
+     - ``make bench-lanes18``, the ten bench runs of the 18-lane build at
+       its period of 280 cycles, outside sign-off.
    * - DR-10
      - Bumps 50 um apart, each fed as one point, give 3.1 to 4.2% of static
        drop at the planned power density.

@@ -57,6 +57,11 @@ counted in ``BROKEN_COUNT`` and sends no jets. It still counts as the last
 accepted start for    the spacing rule, and a second start that broke it is
 dropped and counted in ``DROP_COUNT`` too.
 
+The 18-lane build, which is not signed off, takes one event every 280
+cycles. Its spacing rule counts in that period, so a start is accepted when
+it is the first since the core reset ended, or when ``c - c_last`` is exactly
+280 or at least 560. Its rows arrive as above.
+
 Jets out
 --------
 
@@ -66,7 +71,7 @@ high on the first.    Word ``w`` carries jets ``4w`` to ``4w+3`` in the order
 given by the specification, so word 0 holds the four highest. The third word
 is launched exactly ``LATENCY`` = 390 cycles after the edge that sampled the
 start row, the same for every event. ``jet_data`` and ``jet_start`` are zero whenever ``jet_valid``
-is low.
+is low. The specification gives ``LATENCY`` for the 18-lane build.
 
 Register port
 -------------

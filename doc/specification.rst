@@ -360,3 +360,62 @@ on the die, VDD and VSS alternating, with 16 um pads. Each bump feeds the
 block at four points along its pad on every M9 strap of its rail under the
 pad. ``signoff/power_sources.toml`` lists those points for the drop analysis,
 which assumes 1.0 mW for each SRAM. The static drop limit is 3% per rail.
+
+18-lane build
+-------------
+
+The built block has ``LANES`` = 36. With ``LANES`` = 18 the design elaborates
+with 18 subtraction lanes and takes one event every 280 cycles, the period of
+this build. It is not signed off, and you run its testbench with
+``make bench-lanes18``.
+
+The rows arrive as in the 36-lane build, 64 half-ring rows on 64 consecutive
+cycles. The input stage, the fit accumulators, the write ports of the raw
+store, the flow solver, the register port and the output stage run on
+``core_clk`` and are unchanged. The read side of the raw store, the
+background registers, the seed finder, the exclusion mask, the refit
+accumulators, the line buffer, the window unit and the sorter run on a pass
+clock, which the kit's clock gate passes on every other edge of ``core_clk``.
+Counted in pass clock cycles, these units keep the schedule, the pipeline
+depths, the re-read delay and the width of the 36-lane build. Lane ``l``
+subtracts bin ``l`` of the half-ring row in the first core cycle of each pass
+clock cycle and bin ``l+18`` in the second, and a register on the pass clock
+joins the two halves. Each pass therefore reads a half-ring row over two core
+cycles.
+
+An event can start on either edge of a pass clock cycle. The sequencer counts
+each event's age in core cycles and decodes every pass step over two core
+cycles, so that exactly one pass clock edge takes it. The pass steps then
+start in the cycle that the table gives or one cycle later. The solves and
+the jet words are decoded in single core cycles. The refit solve starts, and
+the jet words leave, one cycle after an event whose pass steps start late
+would need them, so the latency is the same for every event. The solver's
+done is held for two cycles, so that a pass clock edge loads the background
+registers.
+
+==========================================  ============  ==================
+Step                                        Cycles        Name
+==========================================  ============  ==================
+Rows into the fit sums and the raw store    1 to 64
+Fit solve                                   68 to 92      ``T1`` = 24
+Pass 2 reads on the lanes                   93 to 220
+Refit re-reads, 13 rows behind the lanes    119 to 246    ``D`` = 13 rows
+Refit solve                                 262 to 286    ``Ts`` = 24
+Pass 3 reads on the lanes                   501 to 628
+Jet candidates into the sorter              529 to 656
+Jet words                                   683 to 685
+==========================================  ============  ==================
+
+The refit solve ends 62 cycles before the next event's fit solve starts in
+cycle 348 (68 + 280). The pass 2 of the next event runs in cycles 373 to 500,
+so pass 3 of this event starts right after it, and the lanes then stand idle
+for 24 cycles. The latency ``LATENCY`` is 685 cycles, below the limit of 720
+for this build. The interface document gives the spacing rule, which counts
+periods of 280 cycles.
+
+All 18 SRAMs are built, with the contents and addresses of the 36-lane build.
+The raw store keeps its width because every row is written in one cycle, and
+it keeps four slots because three events are in flight, the third starting
+560 cycles after the first and before the first sends its jets. Only the
+subtraction lanes are halved, so the build is about 4% smaller than the
+36-lane build, as the run record "18-lane build" gives.
