@@ -18,8 +18,10 @@ include model/model.mk
 help:
 	@echo "make model            reference model, case files and model self-check"
 	@echo "make bench            testbench runs on the RTL"
+	@echo "make bench-lanes18    testbench runs on the 18-lane build, outside sign-off"
 	@echo "make four-state       four-state simulation of the workload and reset runs"
 	@echo "make synth            synthesis to $(BUILD)/synth/$(TOP).v"
+	@echo "make synth-lanes18    trial synthesis of the 18-lane build"
 	@echo "make layout           floorplan, power grid, placement, clock tree, routing, ECO and finish"
 	@echo "make handoff          GDS, LEF, Liberty, netlists, SPEF and SDC in $(BUILD)/handoff"
 	@echo "make check-flow       the flow's own stop conditions on the finished layout"
@@ -54,7 +56,7 @@ picture: $(BUILD)/finish/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/finish/$(TOP).png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # Continuous integration
-test: model signoff-bench layout check-flow check-floorplan check-vt early equivalence
+test: model signoff-bench bench-lanes18 layout check-flow check-floorplan check-vt early equivalence
 
 # Whole sign-off from a clean build
 signoff:
