@@ -105,3 +105,7 @@ Layout 10:43 met timing and routed clean, but its clock tree stage had
 rewired functional logic while it reordered the scan chains, and the first
 sign-off run found it. Layout 11:57 is the same flow with that fault mended
 and a buffer at every port.
+
+The 18-lane build has a record of its own, "18-lane build", with its bench
+runs, its trial synthesis and the checks of the 36-lane build after the
+change.
