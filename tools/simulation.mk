@@ -90,17 +90,13 @@ bench-lanes18: $(BENCH18_DIR)/obj/$(BENCH_TOP)
 		|| { echo "bench-lanes18: the workload did not give $(BENCH18_PERIOD) cycles per event"; exit 1; }
 
 # Run the chosen entries in the four-state simulator
-$(BENCH_DIR)/four_state.f: $(BENCH_SOURCES) $(DESIGN_SOURCES)
-	@mkdir -p $(BENCH_DIR)
-	@for file in $^; do test -f $$file || { echo "missing $$file"; exit 1; }; echo $$file; done > $@
-
-.PHONY: four-state
-four-state: $(BENCH_DIR)/four_state.f
+# $(1) is the build folder with the file list, $(2) more options of the simulator.
+define run_four_state
 	@failed=0; \
 	for run in $(FOUR_STATE_RUNS); do \
-		log=$(BENCH_DIR)/four_state_$$(echo $${run#+} | tr '=' '_').log; \
+		log=$(1)/four_state_$$(echo $${run#+} | tr '=' '_').log; \
 		echo "four-state run $$run"; \
-		$(SIMULATOR) sim -f $(BENCH_DIR)/four_state.f --top $(BENCH_TOP) --seed $(FOUR_STATE_SEED) \
+		$(SIMULATOR) sim -f $(1)/four_state.f --top $(BENCH_TOP) $(2) --seed $(FOUR_STATE_SEED) \
 			--threads $(SIM_THREADS) $$run +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; status=$$?; \
 		verdict=$$(awk '/^- (.*: Verilog \$$finish|S i m u l a t i o n)/ { exit } { line = $$0 } END { print line }' $$log); \
 		if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q "ERROR\|BENCH FAIL" $$log; then \
@@ -111,6 +107,22 @@ four-state: $(BENCH_DIR)/four_state.f
 		fi; \
 	done; \
 	test $$failed -eq 0
+endef
+
+$(BENCH_DIR)/four_state.f: $(BENCH_SOURCES) $(DESIGN_SOURCES)
+	@mkdir -p $(BENCH_DIR)
+	@for file in $^; do test -f $$file || { echo "missing $$file"; exit 1; }; echo $$file; done > $@
+
+$(BENCH18_DIR)/four_state.f: $(BENCH18_DIR)/$(notdir $(BENCH_SOURCES)) $(DESIGN_SOURCES)
+	@mkdir -p $(BENCH18_DIR)
+	@for file in $^; do test -f $$file || { echo "missing $$file"; exit 1; }; echo $$file; done > $@
+
+.PHONY: four-state four-state-lanes18
+four-state: $(BENCH_DIR)/four_state.f
+	$(call run_four_state,$(BENCH_DIR),)
+
+four-state-lanes18: $(BENCH18_DIR)/four_state.f
+	$(call run_four_state,$(BENCH18_DIR),-G LANES=18)
 
 # Show that the bench fails on a corrupted expected jet word and on shifted rows
 # $(1) is the build folder of the bench to try.
