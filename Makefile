@@ -20,6 +20,7 @@ help:
 	@echo "make bench            testbench runs on the RTL"
 	@echo "make bench-lanes18    testbench runs on the 18-lane build, outside sign-off"
 	@echo "make four-state       four-state simulation of the workload and reset runs"
+	@echo "make four-state-lanes18  the same on the 18-lane build"
 	@echo "make synth            synthesis to $(BUILD)/synth/$(TOP).v"
 	@echo "make synth-lanes18    trial synthesis of the 18-lane build"
 	@echo "make layout           floorplan, power grid, placement, clock tree, routing, ECO and finish"

@@ -3,7 +3,7 @@
 
 This record covers the first runs of the design with ``LANES`` = 18 and the
 checks that the 36-lane build came through that change unaltered. The runs
-were made between 14:31 and 15:00 on 21 December 2026, on the RTL of commit
+were made between 14:31 and 15:01 on 21 December 2026, on the RTL of commit
 fc87ce1 and the bench of commit 1f6e958. The specification's section
 "18-lane build" describes the design.
 
@@ -36,6 +36,11 @@ events in all. In the spacing run seven events start on odd cycles and one,
 after a gap of 841 cycles, on an even cycle, so both edges of the pass clock
 take events. ``make bench-lanes18-bad-input`` showed the 18-lane bench
 failing on a corrupted expected jet word and on rows rotated by one.
+
+``make four-state-lanes18`` at 15:01 passed the workload and core reset
+runs in the four-state simulator, with 280 cycles per event and a latency of
+685, so no unknown value from the pass clock gate or its reset reached a
+compared output.
 
 A probe on a scratch copy of the RTL sent the jets one cycle earlier, with the
 expected latency set to 684. The seven odd-cycle events of the spacing run
@@ -99,7 +104,7 @@ keeps that override out, and only the 18-lane build's copy of it carries one.
 Not checked
 -----------
 
-The 18-lane build had no gate simulation, four-state run, equivalence check,
+The 18-lane build had no gate simulation, equivalence check, scan shift,
 layout or timing past the synthesis estimate, and the estimate may not treat
 the pass clock gate as a layout would. The mutant check and the coverage
 figures see only the 36-lane build, so code that only 18 lanes elaborates is
