@@ -3,7 +3,7 @@
 
 This record covers the first runs of the design with ``LANES`` = 18 and the
 checks that the 36-lane build came through that change unaltered. The runs
-were made between 14:31 and 15:01 on 21 December 2026, on the RTL of commit
+were made between 14:31 and 15:04 on 21 December 2026, on the RTL of commit
 fc87ce1 and the bench of commit 1f6e958. The specification's section
 "18-lane build" describes the design.
 
@@ -52,7 +52,9 @@ Synthesis
 
 ``make synth`` rebuilt the 36-lane netlist at 14:31, and the same build of
 the RTL before this change ran at 14:33. The two netlists are equal byte for
-byte. ``make synth-lanes18`` ran at 14:34.
+byte. ``make synth-lanes18`` ran at 14:34. Both builds were repeated at 15:02
+and 15:04 on the RTL of commit fc87ce1, whose comments had changed since, and
+gave the same netlists byte for byte.
 
 ===============================  ========  ========  ==========  ========
 Build                            Cells     Flops     Area (um2)  Estimate
