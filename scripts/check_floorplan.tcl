@@ -459,9 +459,12 @@ proc clock_root {inst} {
     return ""
 }
 
+# Search breadth first through single-input cells for the next scan input or scan output.
+# A flop's output can fan out through many buffers and inverters of the function before the
+# one that leads on along the chain, so the search visits up to 1024 nets.
 proc next_in_chain {net} {
     set queue [list $net]
-    for {set step 0} {$step < 32 && [llength $queue] > 0} {incr step} {
+    for {set step 0} {$step < 1024 && [llength $queue] > 0} {incr step} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
         foreach bterm [$net getBTerms] {
