@@ -344,16 +344,24 @@ Power grid
 Signals route on M1 to M7. The grid has M1 and M2 rails along the rows, and
 straps on M5, M6 and M7 under the chip's M8 and M9 mesh, which covers the
 block except the notch. Each SRAM is joined by M5 straps crossing its M4
-supply stripes.
+supply stripes, and M7 straps over it carry its current from M6 straight up
+to the mesh.
 
 ==========  ========  ===========================
 Layer       Width     Pitch of a VDD and VSS pair
 ==========  ========  ===========================
-M5          0.12 um   10.8 um
+M5          0.216 um  10.8 um
+M5 (SRAM)   0.216 um  2.0 um
 M6          0.288 um  5.4 um
-M7          0.544 um  21.6 um
+M7          0.544 um  10.8 um
+M7 (SRAM)   0.544 um  2.09 um
 M8, M9      1.6 um    8.0 um
 ==========  ========  ===========================
+
+The register files' Liberty charges 1.3 pJ on each edge of each clock pin,
+so at the workload they draw about 7.7 mW each on top of the 1.0 mW that the
+drop analysis adds, and 156 mW of the block's 214 mW (sign-off 2). Their
+current is what sets the straps over them.
 
 The chip's bumps stand at most 40 um apart per rail on a 20 um grid centred
 on the die, VDD and VSS alternating, with 16 um pads. Each bump feeds the

@@ -307,9 +307,9 @@ set notch_clearance 0.096
 
 # Keep the top pins out of the core M5 straps' shadow
 # The straps end just above the notch and over the pins' ends, and a pin within 0.2 um of one
-# left M3 spacing violations. The pins take M3 tracks at least strap_clearance from every strap,
+# left M3 spacing violations. The pins take M3 tracks that keep 0.34 um from every strap's edge,
 # spread evenly over the free tracks, so the lanes keep their order and their bits together.
-set strap_clearance 0.4
+set strap_clearance [expr {0.34 + $m5_strap_width / 2}]
 set strap_centers {}
 set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 for {set strap_x [expr {$core_left + $m5_strap_offset}]} {$strap_x < $notch_width + $strap_clearance} {set strap_x [expr {$strap_x + $m5_strap_pitch / 2}]} {

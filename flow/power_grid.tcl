@@ -14,13 +14,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Size the straps
-# At about 70 mW plus 1 mW a memory the block draws near 130 mA a rail at 0.7 V, against a limit of 21 mV (3%) a rail.
-# M6 repeats every 5.4 um and M5 every 10.8 um, since M6 and the M5 to M6 crossings hold most of the drop below the mesh, and M7 at 21.6 um takes about one track in eighteen.
+# The workload draws about 214 mW at TT, 156 mW of it in the register files, whose Liberty charges every clock edge.
+# That is near 310 mA a rail at 0.7 V, against a limit of 21 mV (3%) a rail.
+# M5 at 0.216 um and M7 every 10.8 um halve the resistance between the rails and the mesh, for about 4% of M5 and 10% of M7.
 # The 1.6 um M8 and M9 straps every 8 um put two straps of each rail under every 16 um pad.
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 21.6
+set m7_pitch 10.8
 set mesh_width 1.6
 set mesh_pitch 8.0
 
@@ -46,10 +47,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Build the macro grid
 # The register files bring their supply as horizontal M4 stripes, so vertical M5 straps cross them and reach the core's M6.
+# Each file draws about 12 mA, which the core's M6 would carry up to 10 um sideways to an M7 strap.
+# M7 straps every 2.09 um over the file take it straight up to the mesh instead.
 define_pdn_grid -name memories -macro -cells fakeregfile_128x64 -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -pitch 2.0 -offset 1.0
+add_pdn_stripe -grid memories -layer M7 -width $m7_width -pitch 2.09 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M7 M8}
 pdngen
 
 # Count pins in the shadow of an M5 strap

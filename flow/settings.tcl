@@ -47,7 +47,7 @@ set pin_layer_horizontal M4
 # Core M5 straps
 # The power grid draws them, and the floorplan keeps the notch's pins out of their shadow.
 # VSS and VDD alternate every half pitch.
-set m5_strap_width 0.12
+set m5_strap_width 0.216
 set m5_strap_pitch 10.8
 set m5_strap_offset 2.7
 
