@@ -141,7 +141,9 @@ are named by their ``+test`` value.
        40 chains.
    * - R3-2
      - The workload draws 214 mW at TT, against the plan's 50 to 70 mW, so a
-       grid and bump pattern sized for the plan drop 5.8% on VDD.
+       grid and bump pattern sized for the plan drop 5.8% on VDD. The SRAMs'
+       Liberty power, 156 mW, sits in 18 small blocks at the die's edges.
      - target
-     - None yet. The miss stands in ``signoff/pending`` with its figure.
-     - Sign-off check ``ir``.
+     - M7 straps every 2.09 um over each SRAM, M5 straps 0.216 um wide and
+       core M7 every 10.8 um. The bumps are unchanged.
+     - Sign-off check ``ir``: VDD 2.72%, VSS 2.16% (sign-off 3).

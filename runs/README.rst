@@ -100,11 +100,40 @@ typical-only timing view are estimates.
      - 0
      - 24,550
      - ``signoff-2.rst``
+   * - Layout 14:12, power and drop
+     - finish, rebuilt by commit d687c27
+     - +9.83
+     - 0
+     - +7.97
+     - none left
+     - 0
+     - 24,550
+     - ``layout-6-power-grid.rst``
+   * - Layout 15:43
+     - finish
+     - +10.18
+     - 0
+     - +7.05
+     - none left
+     - 0
+     - 24,502
+     - ``layout-6-power-grid.rst``
+   * - Sign-off 3, layout 15:43
+     - whole run, PASS
+     - +16.7
+     - 0
+     - +7.5
+     - n/a
+     - 0
+     - 24,502
+     - ``signoff-3.rst``
 
 Layout 10:43 met timing and routed clean, but its clock tree stage had
 rewired functional logic while it reordered the scan chains, and the first
 sign-off run found it. Layout 11:57 is the same flow with that fault mended
-and a buffer at every port.
+and a buffer at every port. Layout 15:43 carries the SRAMs' current to the
+mesh on M7 straps over them and a wider M5, which took the static drop under
+3%, and sign-off 3 passed on it.
 
 The 18-lane build has a record of its own, "18-lane build", with its bench
 runs, its trial synthesis and the checks of the 36-lane build after the
