@@ -63,3 +63,18 @@ the kit has no antenna rules. The DRC deck ran on 100 of the die's 500
 windows, as the command draws them. Every figure that rests on the SRAMs'
 typical-only timing and power views is an estimate, and the drop margin of
 0.28% rests on their Liberty power.
+
+Rebuild from a clean clone
+--------------------------
+
+``make signoff SIGNOFF_JOBS=4`` ran in a fresh clone of commit b09483a from
+17:45, with an empty build folder: synthesis, the whole flow, the flow's own
+checks, the hand-off views and then the whole sign-off run. It ended at 19:35
+with::
+
+    SIGNOFF PASS gambrel_jf: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Its figures equal those above, and its ``record`` check passed 17 of 17
+items against ``runs/signoff.csv``, so the signed-off layout rebuilds from
+the committed files.
