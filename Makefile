@@ -27,6 +27,7 @@ help:
 	@echo "make handoff          GDS, LEF, Liberty, netlists, SPEF and SDC in $(BUILD)/handoff"
 	@echo "make check-flow       the flow's own stop conditions on the finished layout"
 	@echo "make check-floorplan  outline, pins, macros, layers and scan chains of the finished layout"
+	@echo "make picture          picture of the finished layout, cells coloured by unit, in $(BUILD)/picture"
 	@echo "make scan-shift       scan shift simulation through every chain"
 	@echo "make equivalence      synthesized netlist against the RTL"
 	@echo "make test             what CI runs"
@@ -53,8 +54,21 @@ check-vt: $(BUILD)/finish/$(TOP).def
 scan-shift: $(BUILD)/finish/$(TOP).v $(BUILD)/place/scan_chains.txt
 	scripts/scan_shift.sh $^ $(BUILD)/scan_shift
 
-picture: $(BUILD)/finish/$(TOP).def
-	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/finish/$(TOP).png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+# Layout picture
+# flow/picture.tcl gives each cell of the layout its unit and writes a drawing list, which
+# flow/picture.py draws in KLayout, each on one thread. PICTURE_DEF may name another layout.
+PICTURE_DEF ?= $(BUILD)/finish/$(TOP).def
+PICTURE_PNG ?= $(BUILD)/picture/$(TOP).png
+PICTURE_DRAWING := $(BUILD)/picture/drawing.txt
+
+picture: $(PICTURE_DEF)
+	@mkdir -p $(BUILD)/picture
+	@echo "picture: log in $(BUILD)/picture/picture.log"
+	@set -o pipefail; PICTURE_DEF=$< PICTURE_DRAWING=$(PICTURE_DRAWING) \
+	    openroad -no_splash -no_init -threads 1 -exit flow/picture.tcl 2>&1 \
+	    | tee $(BUILD)/picture/picture.log | grep --line-buffered "^picture:"
+	@PICTURE_DRAWING=$(PICTURE_DRAWING) PICTURE_PNG=$(PICTURE_PNG) OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 \
+	    klayout -b -r flow/picture.py
 
 # Continuous integration
 test: model signoff-bench bench-lanes18 layout check-flow check-floorplan check-vt early equivalence
