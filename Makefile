@@ -13,7 +13,7 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 include model/model.mk
 
-.PHONY: help test signoff-bench early check-floorplan check-vt scan-shift picture layout signoff clean
+.PHONY: help test signoff-bench early check-floorplan chip-route check-vt scan-shift picture layout signoff clean
 
 help:
 	@echo "make model            reference model, case files and model self-check"
@@ -27,6 +27,7 @@ help:
 	@echo "make handoff          GDS, LEF, Liberty, netlists, SPEF and SDC in $(BUILD)/handoff"
 	@echo "make check-flow       the flow's own stop conditions on the finished layout"
 	@echo "make check-floorplan  outline, pins, macros, layers and scan chains of the finished layout"
+	@echo "make chip-route       route every port of the hand-off abstract from outside the block"
 	@echo "make picture          picture of the finished layout, cells coloured by unit, in $(BUILD)/picture"
 	@echo "make scan-shift       scan shift simulation through every chain"
 	@echo "make equivalence      synthesized netlist against the RTL"
@@ -47,6 +48,13 @@ early: $(BUILD)/place/4_place.def
 # Own checks on the finished layout
 check-floorplan: $(BUILD)/finish/$(TOP).def
 	$(PNR_TCL) scripts/check_floorplan.tcl -scan $<
+
+# Pin access from a chip's top
+chip-route: $(BUILD)/handoff/$(TOP).lef
+	@mkdir -p $(BUILD)/chip_route
+	@echo "chip-route: log in $(BUILD)/chip_route/chip_route.log"
+	@set -o pipefail; $(PNR_TCL) scripts/chip_route.tcl $< 2>&1 \
+	    | tee $(BUILD)/chip_route/chip_route.log | grep --line-buffered "^chip_route:"
 
 check-vt: $(BUILD)/finish/$(TOP).def
 	tclsh scripts/vt_mix.tcl $<
@@ -78,6 +86,7 @@ signoff:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan power_grid place cts route eco finish handoff scan_shift)
 	$(MAKE) layout
 	$(MAKE) check-flow check-floorplan check-vt scan-shift four-state equivalence handoff
+	$(MAKE) chip-route
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 clean:

@@ -317,6 +317,12 @@ The height is rounded to 2.16 um, which is 8 rows and 45 M4 tracks, and the
 width to 0.432 um, which is 8 sites and 12 M3 tracks. Rounding moves the
 ratio from 1.25 to 1.242.
 
+These figures are frozen. The floorplan gives the die, the notch and the
+core as fixed numbers, so a new netlist or an ECO changes only the
+utilization, which the floorplan prints, and never moves the outline, the
+pins or the bump feed points. The floorplan check fails on any other
+outline, and the sign-off limits hold the bounding box to 47,977 um2.
+
 The lane network sits at the centre in two rows of lane groups, g0 g1 g2
 over g5 g4 g3, so that every neighbour pair, the seam between g5 and g0
 included, abuts. Each group's three SRAMs (raw store A, raw store B and line
@@ -334,8 +340,12 @@ The tower bus enters on the notch's inner edges in lane order. Lanes 0 to 17
 run along the notch's top edge on M3, from the die's left edge to the inner
 corner, and lanes 18 to 35 run down the notch's right edge on M4. Each lane's
 ten bits stay together, ``tower_start`` and ``tower_valid`` sit at the corner,
-and every pin keeps 0.4 um from the M5 straps. The jets leave on the right
-edge. The register port, the scan ports, the clocks and the resets are on the
+and every pin keeps 0.4 um from the M5 straps. The tower pins stand on the
+outline, so that the receiver's wires reach them from the notch. An L-shaped
+die makes the database block the notch on every layer, and the router marks
+a pin that touches that blockage, so on M3 and M4 the floorplan replaces the
+notch's blockage with one that leaves a window 0.1 um deep in front of each
+tower pin. The jets leave on the right edge. The register port, the scan ports, the clocks and the resets are on the
 top edge.
 
 Power grid

@@ -41,30 +41,15 @@ if {[llength $macros] != 18} {
     error "floorplan: expected 18 register file macros, found [llength $macros]"
 }
 
-# Size the L
-# The notch takes 0.3 of the width and 0.35 of the height, so the L is 0.895 of its bounding box.
-# The core stands 0.216 um (4 sites) inside the die at the sides and one row at the top and bottom, so that the rails along its edges stay inside the die.
-set utilization 0.55
-set aspect 1.25
-set notch_width_share 0.30
-set notch_height_share 0.35
+# Fix the outline
+# The die, notch and core keep the figures that 55% utilization of the L core gave at RTL freeze,
+# so a new netlist or an ECO changes the utilization printed here and never the outline or the pins.
+set width 244.080
+set height 196.560
+set notch_width 73.440
+set notch_height 69.120
 set margin_x 0.216
 set margin_y 0.27
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-set box_area [expr {$l_area / (1.0 - $notch_width_share * $notch_height_share)}]
-set width [expr {sqrt($box_area * $aspect) + 2 * $margin_x}]
-set height [expr {sqrt($box_area / $aspect) + 2 * $margin_y}]
-puts [format "floorplan: core L of %.1f um2 wanted, die %.3f x %.3f um before rounding" $l_area $width $height]
-
-# Round the die to the grids
-# The height steps by 2.16 um (8 rows, 45 M4 tracks), the width by 0.432 um (8 sites, 12 M3 tracks), and the notch follows the same steps.
-# The width is worked out again from the rounded height, so that the core L keeps its area.
-set height [format %.3f [expr {2.16 * round($height / 2.16)}]]
-set notch_share [expr {$notch_width_share * $notch_height_share}]
-set width [expr {($l_area + 2 * $margin_x * ($height - 2 * $margin_y)) / ($height - 2 * $margin_y - $notch_share * $height)}]
-set width [format %.3f [expr {0.432 * round($width / 0.432)}]]
-set notch_width [format %.3f [expr {0.432 * round($notch_width_share * $width / 0.432)}]]
-set notch_height [format %.3f [expr {2.16 * round($notch_height_share * $height / 2.16)}]]
 set core_right [expr {$width - $margin_x}]
 set core_top [expr {$height - $margin_y}]
 set l_area [expr {($core_right - $margin_x) * ($core_top - $margin_y) - $notch_width * $notch_height}]
@@ -80,21 +65,7 @@ set core [list $core_notch_x $margin_y $core_right $margin_y $core_right $core_t
 initialize_floorplan -die_area $die -core_area $core -site $site
 
 # Make routing tracks
-foreach {layer x_offset x_pitch y_offset y_pitch} {
-    M1 0.009 0.036 0.009 0.036
-    M3 0.009 0.036 0.009 0.036
-    M4 0.009 0.036 0.012 0.048
-    M5 0.012 0.048 0.012 0.048
-    M6 0.012 0.048 0.016 0.064
-    M7 0.016 0.064 0.016 0.064
-    M8 0.116 0.080 0.116 0.080
-    M9 0.116 0.080 0.116 0.080
-} {
-    make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
-}
-foreach y_offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
-    make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $y_offset -y_pitch 0.270
-}
+make_routing_tracks
 
 # Sort the macros by lane group
 set role_of_wrapper {even_rows raw_a odd_rows raw_b delayed_rows line_buffer}
@@ -286,7 +257,7 @@ foreach left_box $boxes {
 # Place the tower bus on the notch's inner edges
 # Lanes 0 to 17 run along the notch's top edge from the die's left edge to the inner corner, and lanes 18 to 35 down its right edge from the corner.
 # Each lane's ten bits stay together in bit order, and tower_start and tower_valid take the two places at the corner.
-# The router treats the notch as an obstruction and marks a pin that touches it, so these pins stand 0.096 um inside the die, clear of M4's wide-metal spacing.
+# The pins stand on the outline, so that the chip's router reaches them from the notch.
 set pin_margin 1.0
 set slots 181
 set y_step_pin [expr {($notch_height - 2 * $pin_margin) / $slots}]
@@ -303,7 +274,6 @@ for {set lane 0} {$lane < 36} {incr lane} {
 }
 lappend top_pins tower_start
 set pin_length 0.144
-set notch_clearance 0.096
 
 # Keep the top pins out of the core M5 straps' shadow
 # The straps end just above the notch and over the pins' ends, and a pin within 0.2 um of one
@@ -336,7 +306,7 @@ puts "floorplan: [llength $top_pins] pins on [llength $free_tracks] free tracks 
 set slot 0
 foreach pin $top_pins {
     set x [lindex $free_tracks [expr {int(($slot + 0.5) * [llength $free_tracks] / [llength $top_pins])}]]
-    place_pin -pin_name $pin -layer $pin_layer_vertical -location [list $x [expr {$notch_height + $notch_clearance + $pin_length / 2}]] \
+    place_pin -pin_name $pin -layer $pin_layer_vertical -location [list $x [expr {$notch_height + $pin_length / 2}]] \
         -pin_size [list 0.018 $pin_length]
     incr slot
 }
@@ -344,9 +314,53 @@ set slot 0
 foreach pin $side_pins {
     set y [expr {$notch_height - $pin_margin - ($slot + 0.5) * $y_step_pin}]
     set y [expr {0.012 + 0.048 * round(($y - 0.012) / 0.048)}]
-    place_pin -pin_name $pin -layer $pin_layer_horizontal -location [list [expr {$notch_width + $notch_clearance + $pin_length / 2}] $y] \
+    place_pin -pin_name $pin -layer $pin_layer_horizontal -location [list [expr {$notch_width + $pin_length / 2}] $y] \
         -pin_size [list $pin_length 0.024]
     incr slot
+}
+
+# Open the notch's blockages in front of the tower pins
+# The L-shaped die makes the database block the notch on every layer, and the router marks a pin
+# that touches such a blockage as a short. On the two pin layers the floorplan replaces them with
+# its own blockages, which leave a window 0.1 um deep and 0.1 um wider than the pin on each side
+# in front of every tower pin, so the pins stand on the outline and no wire can enter the notch.
+set window [expr {round(0.1 * $dbu)}]
+set notch_x [expr {round($notch_width * $dbu)}]
+set notch_y [expr {round($notch_height * $dbu)}]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$obstruction isSystemReserved] && [[$box getTechLayer] getName] in [list $pin_layer_vertical $pin_layer_horizontal]} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+foreach {layer pins} [list $pin_layer_vertical $top_pins $pin_layer_horizontal $side_pins] {
+    set tech_layer [$tech findLayer $layer]
+    set openings {}
+    foreach pin $pins {
+        set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+        if {$layer eq $pin_layer_vertical} {
+            lappend openings [list [expr {[$box xMin] - $window}] [expr {[$box xMax] + $window}]]
+        } else {
+            lappend openings [list [expr {[$box yMin] - $window}] [expr {[$box yMax] + $window}]]
+        }
+    }
+    set start 0
+    if {$layer eq $pin_layer_vertical} {
+        odb::dbObstruction_create $block $tech_layer 0 0 $notch_x [expr {$notch_y - $window}]
+        foreach opening [lsort -integer -index 0 $openings] {
+            odb::dbObstruction_create $block $tech_layer $start [expr {$notch_y - $window}] [lindex $opening 0] $notch_y
+            set start [lindex $opening 1]
+        }
+        odb::dbObstruction_create $block $tech_layer $start [expr {$notch_y - $window}] $notch_x $notch_y
+    } else {
+        odb::dbObstruction_create $block $tech_layer 0 0 [expr {$notch_x - $window}] $notch_y
+        foreach opening [lsort -integer -index 0 $openings] {
+            odb::dbObstruction_create $block $tech_layer [expr {$notch_x - $window}] $start $notch_x [lindex $opening 0]
+            set start [lindex $opening 1]
+        }
+        odb::dbObstruction_create $block $tech_layer [expr {$notch_x - $window}] $start $notch_x $notch_y
+    }
+    puts "floorplan: notch blocked on $layer with [llength $openings] windows in front of its tower pins"
 }
 
 # Find the free stretches of the top and right edges

@@ -18,10 +18,10 @@ set layout [lindex $layout 0]
 
 # Set the targets
 # Utilization may rise above the floorplan's 55% by the buffers that placement adds, up to 60%.
-set aspect_target 1.25
-set notch_width_target 0.30
-set notch_height_target 0.35
-set share_tolerance 0.01
+set die_width_target 244.080
+set die_height_target 196.560
+set notch_width_target 73.440
+set notch_height_target 69.120
 set utilization_low 0.52
 set utilization_high 0.60
 set channel_low 7.0
@@ -83,14 +83,17 @@ if {[llength $points] != 6 || [llength $inner] != 1 || !$corner_missing} {
 lassign [lindex $inner 0] notch_x notch_y
 set notch_width [microns [expr {$notch_x - [$die xMin]}]]
 set notch_height [microns [expr {$notch_y - [$die yMin]}]]
-set aspect [expr {$width / $height}]
-set width_share [expr {$notch_width / $width}]
-set height_share [expr {$notch_height / $height}]
-report outline [expr {abs($aspect - $aspect_target) <= $aspect_target * $share_tolerance
-                      && abs($width_share - $notch_width_target) <= $share_tolerance
-                      && abs($height_share - $notch_height_target) <= $share_tolerance}] \
-    [format "box %.3f x %.3f um (W/H %.3f), notch %.3f x %.3f um (%.3f W, %.3f H)" \
-         $width $height $aspect $notch_width $notch_height $width_share $height_share]
+set at_origin [expr {[$die xMin] == 0 && [$die yMin] == 0}]
+set fixed 1
+foreach {value target} [list $width $die_width_target $height $die_height_target $notch_width $notch_width_target $notch_height $notch_height_target] {
+    if {round($value * $dbu) != round($target * $dbu)} {
+        set fixed 0
+    }
+}
+report outline [expr {$at_origin && $fixed}] \
+    [format "box %.3f x %.3f um (W/H %.3f), notch %.3f x %.3f um (%.3f W, %.3f H), frozen outline %.3f x %.3f um with a %.3f x %.3f um notch" \
+         $width $height [expr {$width / $height}] $notch_width $notch_height [expr {$notch_width / $width}] [expr {$notch_height / $height}] \
+         $die_width_target $die_height_target $notch_width_target $notch_height_target]
 
 # Sort the instances
 set macros {}
@@ -214,8 +217,6 @@ report "flow signal layer" [expr {$level_setting <= $top_routing_level}] "the fl
 
 # Check the pins
 # Each pin's side comes from where its box meets the die, and its layer must run across that side.
-# Pins on the notch's edges may stand up to 0.2 um inside the die, since the router keeps them clear of the notch.
-set notch_reach [expr {0.2 * $dbu}]
 proc pin_box {bterm} {
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
@@ -251,9 +252,9 @@ foreach bterm [$block getBTerms] {
         set side left
     } elseif {$y0 == [$die yMin]} {
         set side bottom
-    } elseif {$y0 >= $notch_y && $y0 - $notch_y <= $notch_reach && $x1 <= $notch_x} {
+    } elseif {$y0 == $notch_y && $x1 <= $notch_x} {
         set side notch_top
-    } elseif {$x0 >= $notch_x && $x0 - $notch_x <= $notch_reach && $y1 <= $notch_y} {
+    } elseif {$x0 == $notch_x && $y1 <= $notch_y} {
         set side notch_right
     } else {
         set side inside
