@@ -156,3 +156,16 @@ bench-bad-input: $(BENCH_DIR)/obj/$(BENCH_TOP)
 
 bench-lanes18-bad-input: $(BENCH18_DIR)/obj/$(BENCH_TOP)
 	$(call run_bad_input,$(BENCH18_DIR))
+
+# Show that the 18-lane spacing run fails when its odd gap is made even
+# Every event then starts on the same pass clock edge, and the run must say so.
+.PHONY: bench-lanes18-one-edge
+bench-lanes18-one-edge: $(BENCH18_DIR)/obj/$(BENCH_TOP)
+	@echo "running the 18-lane spacing run with every gap even"
+	@log=$(BENCH18_DIR)/one_edge.log; \
+	$(BENCH18_DIR)/obj/$(BENCH_TOP) +test=spacing +phase_step=0 +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
+	if grep -q "^BENCH FAIL" $$log && grep -q "^ERROR.*one pass clock edge only" $$log; then \
+		echo "one_edge: the bench fails as it must"; grep -m 1 "^ERROR" $$log; \
+	else \
+		echo "one_edge: the bench did not fail, see $$log"; exit 1; \
+	fi
