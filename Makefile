@@ -13,7 +13,7 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 include model/model.mk
 
-.PHONY: help test signoff-bench early check-floorplan check-vt scan-shift picture layout signoff clean
+.PHONY: help test signoff-bench early check-floorplan check-straps check-vt scan-shift picture layout signoff clean
 
 help:
 	@echo "make model            reference model, case files and model self-check"
@@ -27,6 +27,7 @@ help:
 	@echo "make handoff          GDS, LEF, Liberty, netlists, SPEF and SDC in $(BUILD)/handoff"
 	@echo "make check-flow       the flow's own stop conditions on the finished layout"
 	@echo "make check-floorplan  outline, pins, macros, layers and scan chains of the finished layout"
+	@echo "make check-straps     an M5 strap of each rail in every raw store channel of the finished layout"
 	@echo "make picture          picture of the finished layout, cells coloured by unit, in $(BUILD)/picture"
 	@echo "make scan-shift       scan shift simulation through every chain"
 	@echo "make equivalence      synthesized netlist against the RTL"
@@ -47,6 +48,9 @@ early: $(BUILD)/place/4_place.def
 # Own checks on the finished layout
 check-floorplan: $(BUILD)/finish/$(TOP).def
 	$(PNR_TCL) scripts/check_floorplan.tcl -scan $<
+
+check-straps: $(BUILD)/finish/$(TOP).def
+	scripts/channel_straps.py $< $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 check-vt: $(BUILD)/finish/$(TOP).def
 	tclsh scripts/vt_mix.tcl $<
