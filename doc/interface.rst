@@ -33,7 +33,10 @@ Port                    Dir    Clock       Function
 ======================  =====  ==========  ========================================
 
 Scan chains 0 to 38 are clocked by ``core_clk`` and chain 39 by ``cfg_clk``.
-``scan_en`` is held low in functional operation.
+``scan_en`` is held low in functional operation. Every stage of a chain
+inverts, so ``scan_out[i]`` returns the complement of the bits shifted in at
+``scan_in[i]`` when chain ``i`` has an odd number of flops. The integration
+notes give the length of each chain.
 
 Rows in
 -------

@@ -201,7 +201,9 @@ Clock             func            shift      Domain
 ================  ==============  =========  ===============================
 
 The core clock is 35 times the bunch-crossing rate. The configuration clock
-is asynchronous to it. Every SRAM runs both ports on the core clock.
+is asynchronous to it. Every SRAM runs both ports on the core clock. The
+18-lane build, which is not signed off, runs some of them on a pass clock, as
+its own section gives.
 
 Each reset port is sampled by a two-flop synchronizer in its own domain, and
 the synchronized reset is used synchronously, because the kit's scan flops
@@ -220,14 +222,19 @@ Scan and clock gating
 Every flop is a scan flop. There are 40 chains of at most 750 flops: chains 0
 to 38 on ``core_clk`` and chain 39 on ``cfg_clk``. The count follows from the
 first full synthesis, which gave 28,264 flops. The 31 core chains of the plan
-would have held 910 flops each, so the core domain takes 39 chains of about
-725. Chains are stitched by
-placement, and no chain ends on the first stage of a synchronizer. The kit's
-scan flop has only an inverted output, so each chain inverts at every stage.
+would have held 910 flops each, so the core domain takes 39 chains. Chains
+are stitched by placement, and no chain ends on the first stage of a
+synchronizer. The integration notes give the length of every chain of the
+signed-off layout.
+
+The kit's scan flop has only an inverted output, so each chain inverts at
+every stage. A chain of odd length returns the complement of the bits you
+shift in, and a chain of even length returns them unchanged.
 
 Register banks that load on fewer than about half of the cycles are clock
 gated with the kit's integrated clock gate behind a wrapper. The gate's test
-enable is ``scan_en``, so every gated flop shifts.
+enable is ``scan_en``, so every gated flop shifts. The pass clock gate of the
+18-lane build has the same test enable.
 
 Schedule
 --------
@@ -358,16 +365,43 @@ M7 (SRAM)   0.544 um  2.09 um
 M8, M9      1.6 um    8.0 um
 ==========  ========  ===========================
 
-The register files' Liberty charges 1.3 pJ on each edge of each clock pin,
-so at the workload they draw about 7.7 mW each on top of the 1.0 mW that the
-drop analysis adds, and 156 mW of the block's 214 mW (sign-off 2). Their
-current is what sets the straps over them.
+Raw store A and B of a group stand 8 um apart, and the rails of the rows
+between them reach the grid only through M5 straps in that channel. The core
+pattern places a strap of one rail there, and the power grid step adds one of
+the other rail near the channel's centre. ``make check-straps`` requires a
+strap of each rail in all six channels of the finished layout. In the layout
+of sign-off 3 every channel strap stands more than 2 um from the pin edges of
+both macros.
 
-The chip's bumps stand at most 40 um apart per rail on a 20 um grid centred
-on the die, VDD and VSS alternating, with 16 um pads. Each bump feeds the
-block at four points along its pad on every M9 strap of its rail under the
-pad. ``signoff/power_sources.toml`` lists those points for the drop analysis,
-which assumes 1.0 mW for each SRAM. The static drop limit is 3% per rail.
+Each register file's Liberty view charges 1.345 pJ on each edge of each of its
+two clock pins, which is 7.55 mW at 1.403 GHz. With 0.13 mW of leakage and
+at most 0.04 mW on its other pins, a register file draws 7.7 mW at the
+workload (power report of sign-off 3).
+
+The statement of work asks you to assume 1.0 mW per SRAM in the drop
+analysis. The sign-off configuration is stricter and adds 1.0 mW to the
+Liberty power of every SRAM instance, so the drop analysis draws 8.7 mW per
+SRAM, 156.5 mW for the 18 of them and 213.1 mW for the block. Of the block's
+figure, 18.0 mW is this addition and 195.1 mW is the Liberty power of the
+workload. The register files' current sets the straps over them. In the
+trials of the run record "Layout 6", M7 straps every 2.09 um over the files
+took the VDD drop from 5.82% to an estimated 3.08%, more than any later change
+to the core grid.
+
+The static drop limit is 3% per rail of the 0.7 V supply that the drop
+analysis uses, which is 21 mV. Sign-off 3 gave 2.72% (19.0 mV) on VDD and
+2.16% (15.1 mV) on VSS, so VDD keeps a margin of 0.28% of the supply.
+
+The chip's bumps stand on a 20 um grid centred on the die, with 16 um pads.
+Each rail's bumps are 40 um apart in x and in y, and the other rail's bumps
+are offset from them by 20 um in both, so half of the grid's sites hold a
+bump. Over the block, outside the notch, stand 26 bumps of each rail. Every
+pad spans two M9 straps of its rail, and each bump feeds the block at four
+points along each of them. ``signoff/power_sources.toml`` lists those 208
+points of each rail for the drop analysis.
+
+Current density in the grid is not checked. The kit gives no current-density
+rule, and the drop analysis does not judge it.
 
 18-lane build
 -------------
@@ -378,28 +412,67 @@ this build. It is not signed off, and you run its testbench with
 ``make bench-lanes18``.
 
 The rows arrive as in the 36-lane build, 64 half-ring rows on 64 consecutive
-cycles. The input stage, the fit accumulators, the write ports of the raw
-store, the flow solver, the register port and the output stage run on
-``core_clk`` and are unchanged. The read side of the raw store, the
-background registers, the seed finder, the exclusion mask, the refit
-accumulators, the line buffer, the window unit and the sorter run on a pass
-clock, which the kit's clock gate passes on every other edge of ``core_clk``.
-Counted in pass clock cycles, these units keep the schedule, the pipeline
-depths, the re-read delay and the width of the 36-lane build. Lane ``l``
-subtracts bin ``l`` of the half-ring row in the first core cycle of each pass
-clock cycle and bin ``l+18`` in the second, and a register on the pass clock
-joins the two halves. Each pass therefore reads a half-ring row over two core
-cycles.
+cycles. The units run on these clocks:
+
+==========================================  ================================
+Unit                                        Clock
+==========================================  ================================
+Input stage, fit accumulators, flow         ``core_clk``, unchanged
+solver, register port, output stage
+Raw store write ports                       ``core_clk``
+Raw store read ports                        pass clock
+Line buffer, both ports                     pass clock
+Background registers, seed finder,          pass clock
+exclusion mask, refit accumulators,
+window unit, sorter, pass steps of the
+sequencer
+Subtraction lanes, their background         ``core_clk``
+staging and the hold of the first half
+Register that joins the two halves          pass clock
+==========================================  ================================
+
+The pass clock is ``core_clk`` through the kit's clock gate. The gate's
+enable comes from a ``core_clk`` flop that toggles on every edge, so the pass
+clock has one rising edge in every two core cycles. During a core reset the
+gate passes every edge, so the pass clock units see the synchronous reset,
+and the toggle flop starts from 0 when the reset ends. In scan shift the
+gate's test enable, ``scan_en``, passes every edge too.
+
+Counted in pass clock cycles, the pass clock units keep the schedule, the
+pipeline depths, the re-read delay and the width of the 36-lane build. Lane
+``l`` subtracts tower lane ``l`` of the row in the first core cycle of each
+pass clock cycle and tower lane ``l+18`` in the second. Registers on
+``core_clk`` give each lane the background of the half it takes next and
+hold the lanes' result for the first half for one core cycle. At the next
+pass clock edge a register takes both halves as one subtracted row. Each pass
+therefore reads a half-ring row over two core cycles.
+
+No constraint names the pass clock. Because it is ``core_clk`` through a
+clock gate, the functional constraints time every path between ``core_clk``
+and pass clock registers in one core period, and every path between two pass
+clock registers in one core period too, although it has two. No multicycle
+path is declared. The build has had no timing beyond the synthesis estimate.
+
+The raw store runs its write ports on ``core_clk`` and its read ports on the
+pass clock. The register file's Liberty view has no check between its read
+and write clocks, and no address is read in the cycle that it is written,
+because an event's passes read its slot only after all its rows are written
+and a new event writes another slot.
 
 An event can start on either edge of a pass clock cycle. The sequencer counts
 each event's age in core cycles and decodes every pass step over two core
 cycles, so that exactly one pass clock edge takes it. The pass steps then
 start in the cycle that the table gives or one cycle later. The solves and
 the jet words are decoded in single core cycles. The refit solve starts, and
-the jet words leave, one cycle after an event whose pass steps start late
-would need them, so the latency is the same for every event. The solver's
-done is held for two cycles, so that a pass clock edge loads the background
-registers.
+the jet words leave, in the cycle that an event whose pass steps start late
+needs, which is one cycle later than an early event needs, so the latency is
+the same for every event. The solver's done is held for two cycles, so that
+a pass clock edge loads the background registers.
+
+The testbench reports, for each run, how many events it compared that
+started an even and an odd number of cycles after the core reset, which are
+the two edges of the pass clock. Its spacing run has one odd gap and fails if
+either count is zero.
 
 ==========================================  ============  ==================
 Step                                        Cycles        Name
