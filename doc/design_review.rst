@@ -3,12 +3,16 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 statement of work and the plan, and who worked concrete cases through it. A
-second reading of the plan added the case R2-1. The rows from R3-1 on come
-from runs of the built design that changed the plan. They have not had a
-review of their own. Each row gives the failing
-case, its severity, the fix that the specification now carries, and the test
-or run that covers it. The runs are listed in ``runs/``, and the bench runs
-are named by their ``+test`` value.
+second reading of the plan added the case R2-1. The rows R3-1 and R3-2 come
+from runs of the built design that changed the plan. These two changes and
+the pass clock of the 18-lane build were then reviewed by a reader who had
+only the statement of work, the specification and the interface, and who
+worked their figures and cases through by hand. Its findings are the rows
+from R4-1 on. Each was checked against the RTL, the testbench, the
+constraints and the run records before it was taken. Each row gives the
+failing case, its severity, the fix that the specification now carries or the
+reason for none, and the test or run that covers it. The runs are listed in
+``runs/``, and the bench runs are named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +151,122 @@ are named by their ``+test`` value.
      - M7 straps every 2.09 um over each SRAM, M5 straps 0.216 um wide and
        core M7 every 10.8 um. The bumps are unchanged.
      - Sign-off check ``ir``: VDD 2.72%, VSS 2.16% (sign-off 3).
+   * - R4-1
+     - The section "Power grid" gave the SRAM load of the drop analysis two
+       ways, 7.7 mW on top of 1.0 mW and 1.0 mW per SRAM. For the block these
+       are 213.1 mW and 74.6 mW (power report of sign-off 3), and whether the
+       drop passes depends on which one is meant.
+     - document
+     - The section states once that the drop analysis draws each SRAM's
+       Liberty power plus 1.0 mW, 8.7 mW per SRAM, which is stricter than the
+       statement of work's 1.0 mW, and gives the margin of 0.28% of the
+       0.7 V supply.
+     - Sign-off check ``ir``: VDD 2.72%, VSS 2.16% with 156.5 mW in the SRAMs
+       (sign-off 3).
+   * - R4-2
+     - Two clock pins, two edges, 1.3 pJ and 1.403 GHz give 7.3 mW, not the
+       7.7 mW that the section said follows from them.
+     - document
+     - The Liberty view charges 1.345 pJ an edge, 7.55 mW, and leakage of
+       0.13 mW and the other pins bring it to 7.7 mW.
+     - Instance power table of sign-off 3.
+   * - R4-3
+     - Core M5 straps alternate every 5.4 um, so the 8 um channel between raw
+       store A and B can hold a strap of one rail only, and the rails of its
+       rows would not reach the grid. In the layout of sign-off 3 this is so
+       in all six channels, and the power grid step adds the missing rail's
+       strap near the channel's centre.
+     - none in the design
+     - No change to the grid. The specification states the rule, and
+       ``make check-straps`` requires a strap of each rail in every channel.
+     - The channel strap check on the layout of sign-off 3, which passes and
+       fails on a copy with one channel's VSS strap removed (run record
+       "Review 4 checks"). Sign-off checks ``grid`` and ``routing``.
+   * - R4-4
+     - At 18 lanes the subtraction lanes were on neither clock list, and the
+       text put the register that joins the two halves on the pass clock
+       alone. Such a register sees only the second half, so tower lanes 0 to
+       17 of every row would be lost.
+     - document
+     - The RTL holds the first half in a ``core_clk`` register, and the
+       section "18-lane build" now gives the clock of every unit and how the
+       constraints time the paths between the two clocks.
+     - ``make bench-lanes18``, every jet of the ten runs compared with the
+       model.
+   * - R4-5
+     - "Every SRAM runs both ports on the core clock" is untrue at 18 lanes,
+       where the raw store reads and the line buffer run on the pass clock.
+     - document
+     - The sentence covers the 36-lane build, and the 18-lane section gives
+       the clock of each port. The Liberty view has no check between the
+       read and write clocks, and no address is read as it is written.
+     - ``make bench-lanes18``. The 18-lane build has no timing run.
+   * - R4-6
+     - Every scan stage inverts, so a tester must know the parity of each
+       chain's length to predict ``scan_out``, and only "about 725" flops a
+       chain was given.
+     - interface
+     - The interface states the parity rule and points to the integration
+       notes for the lengths.
+     - Scan shift simulation of all 40 chains, which takes each chain's
+       length and inversion from the stitch report.
+   * - R4-7
+     - Nothing said that the pass clock gate of the 18-lane build passes every
+       edge in scan shift.
+     - document
+     - The section "Scan and clock gating" states that its test enable is
+       ``scan_en``, as the RTL has it.
+     - None. The 18-lane build has no scan insertion or shift simulation.
+   * - R4-8
+     - The 3% drop limit named no supply, so it could be read as 18.9 mV or
+       21 mV.
+     - document
+     - The limit is 3% of the 0.7 V supply that the drop analysis uses,
+       21 mV.
+     - Sign-off check ``ir``: 19.0 mV is 2.72% (sign-off 3).
+   * - R4-9
+     - "VDD and VSS alternating" on the 20 um grid reads as a checkerboard,
+       with twice as many bumps a rail as the feed points have. They have 26
+       bumps a rail, each 40 um from the next of its rail, and every pad over
+       two M9 straps of its rail.
+     - interface
+     - The section "Power grid" gives the bump pattern and the eight feed
+       points of each bump.
+     - The 208 feed points of each rail that the power grid step writes and
+       sign-off check ``ir`` uses.
+   * - R4-10
+     - Nothing said whether the pass clock runs during a core reset, nor how
+       the constraints see it. A gate that stayed shut during the reset would
+       leave the pass clock units without one.
+     - document
+     - The gate passes every edge during a core reset. The pass clock is
+       ``core_clk`` through the gate, so every path is timed in one core
+       period and no multicycle path is declared.
+     - Bench run ``core_reset`` at 18 lanes and the four-state runs of the
+       18-lane build (run record "18-lane build").
+   * - R4-11
+     - The text put the refit solve and the jet words one cycle after a
+       late-starting event needs them, which gives 263 and a latency of 686,
+       against 262 and 685 in the table.
+     - document
+     - They come in the cycle that a late-starting event needs, one cycle
+       after an early one, as the sequencer decodes them.
+     - ``make bench-lanes18``: latency 685 for every event on both pass clock
+       edges.
+   * - R4-12
+     - Nothing required the 18-lane bench to start events on both pass clock
+       edges. The runs did so (spacing 7 and 1, edges 6 and 6, settings 24
+       and 12 events on the two edges, run record "Review 4 checks"), but no
+       check held them to it.
+     - verification
+     - The bench counts compared events by start edge in every 18-lane run,
+       and the spacing run fails if either count is zero.
+     - ``make bench-lanes18`` (passes) and ``make bench-lanes18-one-edge``,
+       which makes every gap even and must fail.
+   * - R4-13
+     - The straps now carry the SRAM current, and no current-density limit is
+       stated or checked.
+     - target
+     - None. The kit gives no current-density rule, and the drop analysis
+       does not judge it. The specification lists it as unchecked.
+     - None.

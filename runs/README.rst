@@ -137,7 +137,8 @@ mesh on M7 straps over them and a wider M5, which took the static drop under
 
 The 18-lane build has a record of its own, "18-lane build", with its bench
 runs, its trial synthesis and the checks of the 36-lane build after the
-change.
+change. The runs that judged the review of R3-1, R3-2 and the pass clock are
+in the record "Review 4 checks".
 
 Picture
 -------
