@@ -13,7 +13,7 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 include model/model.mk
 
-.PHONY: help test signoff-bench early check-floorplan chip-route check-vt scan-shift picture layout signoff clean
+.PHONY: help test signoff-bench early check-floorplan check-straps chip-route check-vt scan-shift picture layout signoff clean
 
 help:
 	@echo "make model            reference model, case files and model self-check"
@@ -27,6 +27,7 @@ help:
 	@echo "make handoff          GDS, LEF, Liberty, netlists, SPEF and SDC in $(BUILD)/handoff"
 	@echo "make check-flow       the flow's own stop conditions on the finished layout"
 	@echo "make check-floorplan  outline, pins, macros, layers and scan chains of the finished layout"
+	@echo "make check-straps     an M5 strap of each rail in every raw store channel of the finished layout"
 	@echo "make chip-route       route every port of the hand-off abstract from outside the block"
 	@echo "make picture          picture of the finished layout, cells coloured by unit, in $(BUILD)/picture"
 	@echo "make scan-shift       scan shift simulation through every chain"
@@ -55,6 +56,9 @@ chip-route: $(BUILD)/handoff/$(TOP).lef
 	@echo "chip-route: log in $(BUILD)/chip_route/chip_route.log"
 	@set -o pipefail; $(PNR_TCL) scripts/chip_route.tcl $< 2>&1 \
 	    | tee $(BUILD)/chip_route/chip_route.log | grep --line-buffered "^chip_route:"
+
+check-straps: $(BUILD)/finish/$(TOP).def
+	scripts/channel_straps.py $< $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 check-vt: $(BUILD)/finish/$(TOP).def
 	tclsh scripts/vt_mix.tcl $<
@@ -85,7 +89,7 @@ test: model signoff-bench bench-lanes18 layout check-flow check-floorplan check-
 signoff:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan power_grid place cts route eco finish handoff scan_shift)
 	$(MAKE) layout
-	$(MAKE) check-flow check-floorplan check-vt scan-shift four-state equivalence handoff
+	$(MAKE) check-flow check-floorplan check-straps check-vt scan-shift four-state equivalence handoff
 	$(MAKE) chip-route
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
