@@ -13,7 +13,8 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 include model/model.mk
 
-.PHONY: help test signoff-bench early check-floorplan check-vt scan-shift picture layout signoff clean
+.PHONY: help test signoff-bench early check-floorplan check-vt scan-shift picture layout signoff clean \
+	testbench-record testbench-record-test
 
 help:
 	@echo "make model            reference model, case files and model self-check"
@@ -31,6 +32,7 @@ help:
 	@echo "make equivalence      synthesized netlist against the RTL"
 	@echo "make test             what CI runs"
 	@echo "make signoff          every stage from a clean build, then the sign-off command"
+	@echo "make testbench-record SIGNOFF_NAME=... SIGNOFF_LAYOUT=... SIGNOFF_COMMIT=...  runs/testbench.rst from a sign-off folder"
 
 # Layout through finish
 layout: finish
@@ -65,6 +67,31 @@ signoff:
 	$(MAKE) layout
 	$(MAKE) check-flow check-floorplan check-vt scan-shift four-state equivalence handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# Testbench record from a sign-off folder
+# The record names its run, so the name, the layout time and the flow commit must be given.
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_NAME ?=
+SIGNOFF_LAYOUT ?=
+SIGNOFF_COMMIT ?=
+SIGNOFF_DATE ?=
+RECORD_DIR := $(BUILD)/testbench_record
+RECORD_RUNS := $(patsubst +test=%,%,$(BENCH_RUNS))
+
+testbench-record-test:
+	@mkdir -p $(RECORD_DIR)
+	@set -o pipefail; tclsh scripts/testbench_record.test.tcl $(SIGNOFF_RUN) $(RECORD_DIR)/test "$(RECORD_RUNS)" \
+		| tee $(RECORD_DIR)/check.log
+
+testbench-record: testbench-record-test
+	@test -n "$(SIGNOFF_NAME)" || { echo "testbench-record: set SIGNOFF_NAME"; exit 1; }
+	@test -n "$(SIGNOFF_LAYOUT)" || { echo "testbench-record: set SIGNOFF_LAYOUT"; exit 1; }
+	@test -n "$(SIGNOFF_COMMIT)" || { echo "testbench-record: set SIGNOFF_COMMIT"; exit 1; }
+	tclsh scripts/testbench_record.tcl -name "$(SIGNOFF_NAME)" -layout "$(SIGNOFF_LAYOUT)" -commit "$(SIGNOFF_COMMIT)" \
+		$(if $(SIGNOFF_DATE),-date "$(SIGNOFF_DATE)") -runs "$(RECORD_RUNS)" -check $(RECORD_DIR)/check.log \
+		$(SIGNOFF_RUN) > $(RECORD_DIR)/testbench.rst
+	mv $(RECORD_DIR)/testbench.rst runs/testbench.rst
+	@echo "testbench-record: wrote runs/testbench.rst"
 
 clean:
 	rm -rf $(BUILD)/*
