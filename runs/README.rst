@@ -135,6 +135,11 @@ and a buffer at every port. Layout 15:43 carries the SRAMs' current to the
 mesh on M7 straps over them and a wider M5, which took the static drop under
 3%, and sign-off 3 passed on it.
 
+The record "Testbench runs of sign-off 3" gives the ten bench runs of
+sign-off 3 on the RTL and on both netlists, with their counts, FIGURE lines,
+coverage and mutants. It is generated from that run's folder by
+``make testbench-record``.
+
 The 18-lane build has a record of its own, "18-lane build", with its bench
 runs, its trial synthesis and the checks of the 36-lane build after the
 change.
