@@ -127,13 +127,33 @@ typical-only timing view are estimates.
      - 0
      - 24,502
      - ``signoff-3.rst``
+   * - Layout 20:27, tower pins on the outline, trial
+     - route, failed
+     - n/a
+     - n/a
+     - n/a
+     - none left
+     - 546
+     - n/a
+     - ``layout-7-outline-pins.rst``
+   * - Layout 20:59
+     - finish
+     - +1.79
+     - 0
+     - +6.95
+     - none left
+     - 0
+     - 24,461
+     - ``layout-7-outline-pins.rst``
 
 Layout 10:43 met timing and routed clean, but its clock tree stage had
 rewired functional logic while it reordered the scan chains, and the first
 sign-off run found it. Layout 11:57 is the same flow with that fault mended
 and a buffer at every port. Layout 15:43 carries the SRAMs' current to the
 mesh on M7 straps over them and a wider M5, which took the static drop under
-3%, and sign-off 3 passed on it.
+3%, and sign-off 3 passed on it. Layout 20:59 keeps the die, notch and core
+of RTL freeze as fixed figures and has the tower pins on the outline, where
+the chip's router reaches them.
 
 The record "Testbench runs of sign-off 3" gives the ten bench runs of
 sign-off 3 on the RTL and on both netlists, with their counts, FIGURE lines,
