@@ -121,6 +121,13 @@ write_verilog -remove_cells $physical_only $handoff_dir/$top.v
 write_verilog -include_pwr_gnd $handoff_dir/${top}_power.v
 report_time "netlists $handoff_dir/$top.v and $handoff_dir/${top}_power.v" $start
 
+# Read the parasitics
+# Each port budget counts from the register nearest the mean clock arrival, and the nearest one is
+# only found with the wires loaded.
+set start [clock milliseconds]
+read_spef $handoff_dir/$top.spef
+report_time "parasitics $handoff_dir/$top.spef read" $start
+
 # Write the constraints of each mode
 set start [clock milliseconds]
 set ::clock_tree_built 1
@@ -132,19 +139,6 @@ foreach mode {func shift} {
   write_sdc $handoff_dir/${top}_$mode.sdc
 }
 report_time "constraints $handoff_dir/${top}_func.sdc and $handoff_dir/${top}_shift.sdc" $start
-
-# Extract the parasitics
-# The kit has one set of extraction rules, so one file serves every corner. Options that only
-# the router's own extractor takes come from the tool hook named in PNR_HOOK.
-set start [clock milliseconds]
-set extraction_options {}
-if {[info exists ::env(PNR_HOOK)]} {
-  source $::env(PNR_HOOK)
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extraction_options
-write_spef $handoff_dir/$top.spef
-report_time "parasitics $handoff_dir/$top.spef" $start
 
 # Copy the layout
 # The copy keeps the original's date, so it is dated anew, or make would take it for older than its inputs.
