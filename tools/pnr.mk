@@ -50,31 +50,38 @@ $(BUILD)/place/scan_chains.txt $(BUILD)/place/4_place.v: $(BUILD)/place/4_place.
 $(BUILD)/finish/$(TOP).v $(BUILD)/finish/$(TOP).gds: $(BUILD)/finish/$(TOP).def ;
 
 # Hand-off views
-# One session writes the abstract, netlists, constraints, parasitics and layout. Each corner's
-# timing model then gets a session of its own.
+# OpenROAD extracts the parasitics from the finished DEF, as sign-off does. The router's own extractor
+# gave 6.5 ps less setup slack at SS than sign-off 3 on the same layout. One session of the router then
+# writes the abstract, netlists, constraints and layout, and each corner's timing model gets a session of its own.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _power.v _func.sdc _shift.sdc .spef .gds)
+HANDOFF_PARASITICS := $(HANDOFF_DIR)/$(TOP).spef
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _power.v _func.sdc _shift.sdc .gds)
+EXTRACTOR ?= openroad
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_PARASITICS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 
-$(HANDOFF_VIEWS) &: $(BUILD)/finish/$(TOP).odb $(BUILD)/finish/$(TOP).gds flow/settings.tcl flow/handoff.tcl \
-                    tools/extraction_hook.tcl constraints/func.sdc constraints/shift.sdc
+$(HANDOFF_PARASITICS): $(BUILD)/finish/$(TOP).def flow/settings.tcl flow/handoff_parasitics.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@echo "pnr: extracting the hand-off parasitics, log in $(HANDOFF_DIR)/parasitics.log"
+	@$(EXTRACTOR) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/handoff_parasitics.tcl > $(HANDOFF_DIR)/parasitics.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/parasitics.log; echo "pnr: hand-off parasitics failed"; exit 1; }
+	@grep "^handoff:" $(HANDOFF_DIR)/parasitics.log
+
+$(HANDOFF_VIEWS) &: $(BUILD)/finish/$(TOP).odb $(BUILD)/finish/$(TOP).gds $(HANDOFF_PARASITICS) flow/settings.tcl flow/handoff.tcl \
+                    constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "pnr: writing the hand-off views, log in $(HANDOFF_DIR)/handoff.log"
 	@$(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_DIR)/handoff.log; echo "pnr: hand-off views failed"; exit 1; }
 	@grep "^handoff:" $(HANDOFF_DIR)/handoff.log
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP).spef flow/settings.tcl flow/handoff_timing.tcl constraints/func.sdc
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_PARASITICS) flow/settings.tcl flow/handoff_timing.tcl constraints/func.sdc
 	@echo "pnr: writing the $* timing model, log in $(HANDOFF_DIR)/timing_$*.log"
 	@$(PNR_TCL) flow/handoff_timing.tcl $* > $(HANDOFF_DIR)/timing_$*.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_DIR)/timing_$*.log; echo "pnr: $* timing model failed"; exit 1; }
 	@grep "^handoff:" $(HANDOFF_DIR)/timing_$*.log
-
-# Extraction options
-$(HANDOFF_VIEWS): export PNR_HOOK = tools/extraction_hook.tcl
 
 # Flow gate
 # The gate reads the final layout and the DRC reports of both routing stages, and fails on
