@@ -13,7 +13,8 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 include model/model.mk
 
-.PHONY: help test signoff-bench early check-floorplan check-vt scan-shift picture layout signoff clean
+.PHONY: help test signoff-bench early check-floorplan check-vt scan-shift picture layout signoff clean \
+        clock-report
 
 help:
 	@echo "make model            reference model, case files and model self-check"
@@ -25,6 +26,7 @@ help:
 	@echo "make synth-lanes18    trial synthesis of the 18-lane build"
 	@echo "make layout           floorplan, power grid, placement, clock tree, routing, ECO and finish"
 	@echo "make handoff          GDS, LEF, Liberty, netlists, SPEF and SDC in $(BUILD)/handoff"
+	@echo "make clock-report     clock insertion delay and skew at each corner"
 	@echo "make check-flow       the flow's own stop conditions on the finished layout"
 	@echo "make check-floorplan  outline, pins, macros, layers and scan chains of the finished layout"
 	@echo "make scan-shift       scan shift simulation through every chain"
@@ -55,6 +57,17 @@ scan-shift: $(BUILD)/finish/$(TOP).v $(BUILD)/place/scan_chains.txt
 
 picture: $(BUILD)/finish/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/finish/$(TOP).png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# Clock insertion delay and skew, one corner per session
+CLOCK_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/clock_$(corner).tsv)
+
+clock-report: $(CLOCK_REPORTS)
+	@cat $^ | sort -u -r | column -t
+
+$(HANDOFF_DIR)/clock_%.tsv: scripts/clock_report.tcl flow/settings.tcl $(BUILD)/finish/$(TOP).odb \
+                            $(HANDOFF_PARASITICS) $(HANDOFF_DIR)/$(TOP)_func.sdc
+	@set -o pipefail; $(PNR_TCL) scripts/clock_report.tcl $* $(BUILD)/finish/$(TOP).odb $(HANDOFF_PARASITICS) \
+	    $(HANDOFF_DIR)/$(TOP)_func.sdc $@ 2>&1 | tee $(HANDOFF_DIR)/clock_$*.log | grep --line-buffered "^clock_report:"
 
 # Continuous integration
 test: model signoff-bench bench-lanes18 layout check-flow check-floorplan check-vt early equivalence
