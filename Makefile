@@ -14,7 +14,7 @@ include tools/tools.mk
 include model/model.mk
 
 .PHONY: help test signoff-bench early check-floorplan check-vt scan-shift picture layout signoff clean \
-        clock-report
+        clock-report handoff-check
 
 help:
 	@echo "make model            reference model, case files and model self-check"
@@ -26,6 +26,7 @@ help:
 	@echo "make synth-lanes18    trial synthesis of the 18-lane build"
 	@echo "make layout           floorplan, power grid, placement, clock tree, routing, ECO and finish"
 	@echo "make handoff          GDS, LEF, Liberty, netlists, SPEF and SDC in $(BUILD)/handoff"
+	@echo "make handoff-check    read every hand-off view back as a chip team would"
 	@echo "make clock-report     clock insertion delay and skew at each corner"
 	@echo "make check-flow       the flow's own stop conditions on the finished layout"
 	@echo "make check-floorplan  outline, pins, macros, layers and scan chains of the finished layout"
@@ -68,6 +69,78 @@ $(HANDOFF_DIR)/clock_%.tsv: scripts/clock_report.tcl flow/settings.tcl $(BUILD)/
                             $(HANDOFF_PARASITICS) $(HANDOFF_DIR)/$(TOP)_func.sdc
 	@set -o pipefail; $(PNR_TCL) scripts/clock_report.tcl $* $(BUILD)/finish/$(TOP).odb $(HANDOFF_PARASITICS) \
 	    $(HANDOFF_DIR)/$(TOP)_func.sdc $@ 2>&1 | tee $(HANDOFF_DIR)/clock_$*.log | grep --line-buffered "^clock_report:"
+
+# Read-back of the hand-off views
+# The netlist, SPEF and SDCs are timed in OpenSTA, as sign-off times them. The router's timer takes the
+# early arrival of an output delay's reference pin for setup, and read sign-off 3's worst setup at FF
+# 10.7 ps lower. Each view can be swapped for another file, such as HANDOFF_CHECK_LEF=bad.lef, to see
+# the check fail.
+HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
+HANDOFF_CHECK_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
+HANDOFF_CHECK_GDS ?= $(HANDOFF_DIR)/$(TOP).gds
+HANDOFF_CHECK_NETLIST ?= $(HANDOFF_DIR)/$(TOP).v
+HANDOFF_CHECK_SPEF ?= $(HANDOFF_PARASITICS)
+HANDOFF_CHECK_SDC_func ?= $(HANDOFF_DIR)/$(TOP)_func.sdc
+HANDOFF_CHECK_SDC_shift ?= $(HANDOFF_DIR)/$(TOP)_shift.sdc
+HANDOFF_CHECK_LIB_SS ?= $(HANDOFF_DIR)/$(TOP)_SS.lib
+HANDOFF_CHECK_LIB_TT ?= $(HANDOFF_DIR)/$(TOP)_TT.lib
+HANDOFF_CHECK_LIB_FF ?= $(HANDOFF_DIR)/$(TOP)_FF.lib
+HANDOFF_CHECK_MODES ?= func shift
+HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
+HANDOFF_CHECK_TOLERANCE ?= 2
+HANDOFF_CHECK_REFERENCE := runs/signoff-3-slack.txt
+HANDOFF_CHECK_TIMING := $(foreach mode,$(HANDOFF_CHECK_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+                          $(HANDOFF_CHECK_DIR)/timing_$(mode)_$(corner).tsv))
+HANDOFF_CHECK_MODELS := $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/model_$(corner).passed)
+HANDOFF_CHECK_LIBERTY := $(HANDOFF_CHECK_DIR)/liberty
+HANDOFF_CHECK_SEQUENTIAL := $(foreach vt,RVT LVT SLVT,$(foreach corner,$(HANDOFF_CORNERS),\
+                              $(HANDOFF_CHECK_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+PYTHON_EXE ?= python3
+STA ?= sta
+STA_THREADS ?= 4
+STA_TCL = sta_tcl() { PNR_ARGS="$${*:2}" $(STA) -no_init -no_splash -threads $(STA_THREADS) -exit "$$1"; }; sta_tcl
+
+.PHONY: handoff-check-layout handoff-check-timing handoff-check-model
+handoff-check: handoff-check-layout handoff-check-timing handoff-check-model
+	@echo "handoff_check: PASS, every view read back"
+
+handoff-check-layout: handoff
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@echo "handoff_check: layout, log in $(HANDOFF_CHECK_DIR)/layout.log"
+	@set -o pipefail; $(PYTHON_EXE) scripts/check_handoff_layout.py --top $(TOP) --lef $(HANDOFF_CHECK_LEF) \
+	    --gds $(HANDOFF_CHECK_GDS) --netlist $(HANDOFF_CHECK_NETLIST) --power-netlist $(HANDOFF_DIR)/$(TOP)_power.v \
+	    --def $(BUILD)/finish/$(TOP).def 2>&1 | tee $(HANDOFF_CHECK_DIR)/layout.log | grep --line-buffered "^handoff_check:"
+
+handoff-check-timing: $(HANDOFF_CHECK_TIMING)
+
+# Copy the kit's sequential Liberty without the clock gates' conditions
+# OpenSTA passes no rising edge through a clock gate whose enable or test enable is held at 1, so in shift
+# mode the kit's Liberty as shipped left 22,498 gated registers untimed. The copy drops the when condition
+# of each gate's clock-to-output arc, as sign-off's copy does.
+$(HANDOFF_CHECK_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	awk '$$0 ~ /when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational/ { next } \
+	     { previous = $$0; print }' $< > $@
+	@test "$$(diff $< $@ | grep -c '^<')" = 10 || { echo "handoff_check: $@ did not lose exactly 10 conditions"; exit 1; }
+
+$(HANDOFF_CHECK_DIR)/timing_%.tsv: handoff $(HANDOFF_CHECK_SEQUENTIAL) FORCE
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	echo "handoff_check: timing $$mode $$corner, log in $(HANDOFF_CHECK_DIR)/timing_$*.log"; \
+	set -o pipefail; $(STA_TCL) scripts/check_handoff_timing.tcl $$mode $$corner $(HANDOFF_CHECK_NETLIST) \
+	    $(HANDOFF_CHECK_SPEF) $(HANDOFF_CHECK_SDC_$(firstword $(subst _, ,$*))) $(HANDOFF_CHECK_REFERENCE) $@ \
+	    $(HANDOFF_CHECK_TOLERANCE) $(HANDOFF_CHECK_LIBERTY) 2>&1 | tee $(HANDOFF_CHECK_DIR)/timing_$*.log \
+	    | grep --line-buffered "^handoff_check:"
+
+handoff-check-model: $(HANDOFF_CHECK_MODELS)
+
+$(HANDOFF_CHECK_DIR)/model_%.passed: $(HANDOFF_CHECK_DIR)/timing_func_%.tsv $(HANDOFF_DIR)/clock_%.tsv FORCE
+	@rm -f $@
+	@echo "handoff_check: model $*, log in $(HANDOFF_CHECK_DIR)/model_$*.log"
+	@set -o pipefail; $(STA_TCL) scripts/check_handoff_model.tcl $* $(HANDOFF_CHECK_LIB_$*) tests/handoff/top.v \
+	    tests/handoff/top.sdc $(HANDOFF_DIR)/clock_$*.tsv $< $(HANDOFF_CHECK_TOLERANCE) $(HANDOFF_CHECK_LIBERTY) 2>&1 \
+	    | tee $(HANDOFF_CHECK_DIR)/model_$*.log | grep --line-buffered "^handoff_check:"
+	@touch $@
 
 # Continuous integration
 test: model signoff-bench bench-lanes18 layout check-flow check-floorplan check-vt early equivalence
