@@ -14,7 +14,7 @@ include tools/tools.mk
 include model/model.mk
 
 .PHONY: help test signoff-bench early check-floorplan check-vt scan-shift picture layout signoff clean \
-        clock-report handoff-check
+        clock-report handoff-check integration-tables
 
 help:
 	@echo "make model            reference model, case files and model self-check"
@@ -28,6 +28,7 @@ help:
 	@echo "make handoff          GDS, LEF, Liberty, netlists, SPEF and SDC in $(BUILD)/handoff"
 	@echo "make handoff-check    read every hand-off view back as a chip team would"
 	@echo "make clock-report     clock insertion delay and skew at each corner"
+	@echo "make integration-tables  pin and clock tables of the integration notes"
 	@echo "make check-flow       the flow's own stop conditions on the finished layout"
 	@echo "make check-floorplan  outline, pins, macros, layers and scan chains of the finished layout"
 	@echo "make scan-shift       scan shift simulation through every chain"
@@ -141,6 +142,11 @@ $(HANDOFF_CHECK_DIR)/model_%.passed: $(HANDOFF_CHECK_DIR)/timing_func_%.tsv $(HA
 	    tests/handoff/top.sdc $(HANDOFF_DIR)/clock_$*.tsv $< $(HANDOFF_CHECK_TOLERANCE) $(HANDOFF_CHECK_LIBERTY) 2>&1 \
 	    | tee $(HANDOFF_CHECK_DIR)/model_$*.log | grep --line-buffered "^handoff_check:"
 	@touch $@
+
+# Pin and clock tables of the integration notes, from the finished layout
+integration-tables: $(BUILD)/finish/$(TOP).def $(BUILD)/place/scan_chains.txt $(CLOCK_REPORTS)
+	$(PYTHON_EXE) scripts/integration_tables.py --def $(BUILD)/finish/$(TOP).def --chains $(BUILD)/place/scan_chains.txt \
+	    --clocks $(CLOCK_REPORTS) --update doc/integration.rst
 
 # Continuous integration
 test: model signoff-bench bench-lanes18 layout check-flow check-floorplan check-vt early equivalence
