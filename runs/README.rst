@@ -127,6 +127,15 @@ typical-only timing view are estimates.
      - 0
      - 24,502
      - ``signoff-3.rst``
+   * - Hand-off views, layout 15:43
+     - views read back, FAIL on the models' jet outputs
+     - +16.68, OpenSTA read-back
+     - 0
+     - +7.45
+     - n/a
+     - n/a
+     - 24,502
+     - ``handoff.rst``
 
 Layout 10:43 met timing and routed clean, but its clock tree stage had
 rewired functional logic while it reordered the scan chains, and the first
