@@ -120,7 +120,7 @@ handoff-check-timing: $(HANDOFF_CHECK_TIMING)
 # of each gate's clock-to-output arc, as sign-off's copy does.
 $(HANDOFF_CHECK_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	@mkdir -p $(@D)
-	awk '$$0 ~ /when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational/ { next } \
+	@awk '$$0 ~ /when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational/ { next } \
 	     { previous = $$0; print }' $< > $@
 	@test "$$(diff $< $@ | grep -c '^<')" = 10 || { echo "handoff_check: $@ did not lose exactly 10 conditions"; exit 1; }
 
