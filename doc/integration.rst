@@ -8,13 +8,11 @@ resets and scan on its top edge. This page gives what you need to place it,
 power it, clock it and time it. The ports and registers are in the interface
 document, and the function is in the specification.
 
-The figures come from the layout of 15:43, which sign-off 3 passed, and from
-the hand-off views that ``make handoff`` wrote from it. The tables marked as
-generated are written by ``make integration-tables``
-(``scripts/integration_tables.py``) from the finished DEF, the scan chain
-file and the clock reports. The pins on the notch will move slightly when
-they are put onto the outline, so rerun ``make integration-tables`` on the
-final layout and take the tables from there.
+The figures come from the layout of 20:59, the first with the tower pins on
+the outline, from sign-off 4 on it, and from the hand-off views that ``make
+handoff`` wrote from it. The tables marked as generated are written by ``make
+integration-tables`` (``scripts/integration_tables.py``) from the finished
+DEF, the scan chain file and the clock reports.
 
 Outline and placement
 ---------------------
@@ -34,7 +32,7 @@ Bounding box        244.080 x 196.560 um
 Notch, lower left   73.440 x 69.120 um
 Notch inner corner  (73.440, 69.120) um
 Area of the L       42,900.2 um2
-Layout              finished DEF, sha256 2394ced1a834
+Layout              finished DEF, sha256 b80c9d00f91d
 ==================  =================================
 
 .. generated-end outline
@@ -111,9 +109,11 @@ Lane  Pins                   Edge         Layer  Bit 0 at (um)  Bit 9 at (um)
 
 .. generated-end lanes
 
-In this layout the pins on the notch's edges stand 0.096 um inside the
-block's outline, because the router keeps wires off the notch's boundary, so
-the receiver's wires must reach them across that gap.
+The pins on the notch's edges stand on the outline, on M3 along the top edge
+and on M4 along the right edge, so your router reaches each of them from
+the notch. ``make chip-route`` routed every port of the abstract from outside
+the block with no marker (record "Layout 7"). Keep the block on your track
+grid, because its pins lie on tracks of the block's own grid.
 
 Pins
 ----
@@ -127,17 +127,17 @@ Pins                                                                Count  Edge 
 ==================================================================  =====  ===========  =====  ======================
 ``tower_valid``                                                     1      notch right  M4     y = 67.932
 ``tower_start``                                                     1      notch top    M3     x = 72.261
-``jet_start``, ``jet_valid``                                        2      right        M4     y = 143.244 to 143.532
-``jet_data[103:0]``                                                 104    right        M4     y = 63.372 to 142.764
+``jet_start``, ``jet_valid``                                        2      right        M4     y = 142.860 to 143.148
+``jet_data[103:0]``                                                 104    right        M4     y = 62.892 to 142.380
 ``core_clk``                                                        1      top          M3     x = 118.305
-``cfg_clk``                                                         1      top          M3     x = 46.881
-``core_rst_n``                                                      1      top          M3     x = 108.873
+``cfg_clk``                                                         1      top          M3     x = 46.809
+``core_rst_n``                                                      1      top          M3     x = 109.305
 ``cfg_rst_n``                                                       1      top          M3     x = 45.945
 ``cfg_addr[7:0]``, ``cfg_req``, ``cfg_wdata[31:0]``, ``cfg_write``  42     top          M3     x = 1.305 to 50.697
 ``cfg_ack``, ``cfg_rdata[31:0]``                                    33     top          M3     x = 39.393 to 49.257
-``scan_en``                                                         1      top          M3     x = 109.737
+``scan_en``                                                         1      top          M3     x = 110.169
 ``scan_in[39:0]``                                                   40     top          M3     x = 1.017 to 201.753
-``scan_out[39:0]``                                                  40     top          M3     x = 115.497 to 171.657
+``scan_out[39:0]``                                                  40     top          M3     x = 115.425 to 171.513
 ==================================================================  =====  ===========  =====  ======================
 
 .. generated-end pins
@@ -161,12 +161,12 @@ clock pins are listed apart, because the port budgets do not count from them.
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
 Clock         Corner  Registers  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Early, late mean (ps)  SRAM clock pins (ps)
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
-``core_clk``  SS      27258      261.8     275.2      293.2     31.4       254.6, 295.7           238.5 to 264.7
-``core_clk``  TT      27258      194.1     206.2      222.4     28.3       191.2, 221.3           179.2 to 196.0
-``core_clk``  FF      27258      154.2     167.5      183.5     29.4       155.5, 179.5           145.7 to 157.1
-``cfg_clk``   SS      59         54.8      55.2       55.6      0.8        50.5, 60.0             none
-``cfg_clk``   TT      59         40.2      40.6       41.0      0.8        37.3, 44.0             none
-``cfg_clk``   FF      59         32.3      32.8       33.2      0.9        30.2, 35.4             none
+``core_clk``  SS      27258      242.6     267.6      292.1     49.5       247.5, 287.7           218.9 to 268.7
+``core_clk``  TT      27258      183.1     200.3      219.9     36.8       185.6, 214.9           167.9 to 198.2
+``core_clk``  FF      27258      147.5     162.9      181.7     34.2       151.2, 174.5           137.6 to 158.7
+``cfg_clk``   SS      59         54.0      54.4       54.7      0.6        49.7, 59.1             none
+``cfg_clk``   TT      59         39.6      40.0       40.2      0.6        36.7, 43.3             none
+``cfg_clk``   FF      59         31.8      32.2       32.5      0.7        29.7, 34.8             none
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
 
 .. generated-end clocks
