@@ -45,11 +45,17 @@ layout: finish
 
 # Sign-off command on the sources alone
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
+	@mkdir -p $(BUILD)/signoff
+	@echo "signoff-bench: lock, design, bench, coverage and mutants at $(SIGNOFF_JOBS) jobs, log in $(BUILD)/signoff/bench.log"
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/bench | tee $(BUILD)/signoff/bench.log
 
 # Constraints and taps on the placed layout
 early: $(BUILD)/place/4_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
+	@mkdir -p $(BUILD)/signoff
+	@echo "early: constraints and taps on $< at $(SIGNOFF_JOBS) jobs, log in $(BUILD)/signoff/early.log"
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early \
+		| tee $(BUILD)/signoff/early.log
 
 # Own checks on the finished layout
 check-floorplan: $(BUILD)/finish/$(TOP).def
@@ -176,7 +182,50 @@ integration-tables: $(BUILD)/finish/$(TOP).def $(BUILD)/place/scan_chains.txt $(
 	    --clocks $(CLOCK_REPORTS) --update doc/integration.rst
 
 # Continuous integration
-test: model signoff-bench bench-lanes18 layout check-flow check-floorplan check-vt early equivalence
+# One make runs every part, in three lanes side by side, so no two makes ever rewrite a stage's
+# digest at once. The lanes hold about 14 threads: 3 for the function checks, 8 for the layout
+# (placement, the clock tree, routing and the ECO set that count themselves) and its checks, and
+# 3 for the side lane, whose early run starts once placement is done.
+TEST_DIR := $(BUILD)/test
+TEST_JOBS := 8
+TEST_SIGNOFF_JOBS := 3
+TEST_PARTS := model signoff-bench bench-lanes18 layout check-flow check-floorplan check-vt early equivalence
+
+test:
+	@rm -rf $(TEST_DIR)
+	@mkdir -p $(TEST_DIR)
+	@date +%s > $(TEST_DIR)/start
+	@echo "test: $(words $(TEST_PARTS)) parts in three lanes, up to $(TEST_JOBS) jobs, started $$(date '+%F %T')"
+	@status=0; $(MAKE) --no-print-directory -k -j $(TEST_JOBS) --output-sync=line \
+		SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) test-lanes || status=$$?; \
+	failed=""; \
+	echo "test: summary, $$(( $$(date +%s) - $$(cat $(TEST_DIR)/start) )) s in all, ended $$(date '+%F %T')"; \
+	for part in $(TEST_PARTS); do \
+		if [ -f $(TEST_DIR)/$$part.pass ]; then \
+			printf "  %-16s pass  done after %4d s\n" $$part $$(cat $(TEST_DIR)/$$part.pass); \
+		else \
+			printf "  %-16s FAIL  (or not run, as a part it needs failed)\n" $$part; failed="$$failed $$part"; \
+		fi; \
+	done; \
+	echo "$$(( $(words $(TEST_PARTS)) - $$(echo $$failed | wc -w) )) passed, $$(echo $$failed | wc -w) failed"; \
+	if [ -n "$$failed" ]; then echo "test: FAIL in$$failed"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "test: FAIL, make ended with status $$status"; exit 1; fi
+
+# Lanes
+.PHONY: test-lanes test-lane-function test-lane-layout test-lane-side
+test-lanes: test-lane-function test-lane-layout test-lane-side
+test-lane-function: test-signoff-bench
+test-lane-layout: test-layout .WAIT test-check-flow test-equivalence .WAIT test-check-floorplan test-check-vt
+test-lane-side: test-model test-bench-lanes18 .WAIT test-early
+
+# Mark a part passed with its time into the run
+define test_part
+.PHONY: test-$(1)
+test-$(1): $(1)
+	@echo $$$$(( $$$$(date +%s) - $$$$(cat $(TEST_DIR)/start) )) > $(TEST_DIR)/$(1).pass
+	@echo "test: $(1) passed after $$$$(cat $(TEST_DIR)/$(1).pass) s"
+endef
+$(foreach part,$(TEST_PARTS),$(eval $(call test_part,$(part))))
 
 # Whole sign-off from a clean build
 signoff:
