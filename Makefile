@@ -8,6 +8,7 @@ BUILD := build
 TOP := gambrel_jf
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 4
+EARLY_JOBS ?= $(SIGNOFF_JOBS)
 
 # Tool command lines live in tools/
 include tools/tools.mk
@@ -53,8 +54,8 @@ signoff-bench:
 # Constraints and taps on the placed layout
 early: $(BUILD)/place/4_place.def
 	@mkdir -p $(BUILD)/signoff
-	@echo "early: constraints and taps on $< at $(SIGNOFF_JOBS) jobs, log in $(BUILD)/signoff/early.log"
-	set -o pipefail; signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early \
+	@echo "early: constraints and taps on $< at $(EARLY_JOBS) jobs, log in $(BUILD)/signoff/early.log"
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) --early $< -j $(EARLY_JOBS) --out $(BUILD)/signoff/early \
 		| tee $(BUILD)/signoff/early.log
 
 # Own checks on the finished layout
@@ -183,12 +184,14 @@ integration-tables: $(BUILD)/finish/$(TOP).def $(BUILD)/place/scan_chains.txt $(
 
 # Continuous integration
 # One make runs every part, in three lanes side by side, so no two makes ever rewrite a stage's
-# digest at once. The lanes hold about 14 threads: 3 for the function checks, 8 for the layout
-# (placement, the clock tree, routing and the ECO set that count themselves) and its checks, and
-# 3 for the side lane, whose early run starts once placement is done.
+# digest at once. The function lane takes 3 threads, the layout lane 8 (placement, the clock tree,
+# routing and the ECO set that count themselves) and then 4 for each check in turn, and the side
+# lane 4. That is 15 while the clock tree, routing and ECO run beside the early run, and at most
+# 12 otherwise. The early run needs 4 jobs, because at 3 it runs its two audits one after the other.
 TEST_DIR := $(BUILD)/test
 TEST_JOBS := 8
 TEST_SIGNOFF_JOBS := 3
+TEST_EARLY_JOBS := 4
 TEST_PARTS := model signoff-bench bench-lanes18 layout check-flow check-floorplan check-vt early equivalence
 
 test:
@@ -197,7 +200,7 @@ test:
 	@date +%s > $(TEST_DIR)/start
 	@echo "test: $(words $(TEST_PARTS)) parts in three lanes, up to $(TEST_JOBS) jobs, started $$(date '+%F %T')"
 	@status=0; $(MAKE) --no-print-directory -k -j $(TEST_JOBS) --output-sync=line \
-		SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) test-lanes || status=$$?; \
+		SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) EARLY_JOBS=$(TEST_EARLY_JOBS) test-lanes || status=$$?; \
 	failed=""; \
 	echo "test: summary, $$(( $$(date +%s) - $$(cat $(TEST_DIR)/start) )) s in all, ended $$(date '+%F %T')"; \
 	for part in $(TEST_PARTS); do \
@@ -215,7 +218,7 @@ test:
 .PHONY: test-lanes test-lane-function test-lane-layout test-lane-side
 test-lanes: test-lane-function test-lane-layout test-lane-side
 test-lane-function: test-signoff-bench
-test-lane-layout: test-layout .WAIT test-check-flow test-equivalence .WAIT test-check-floorplan test-check-vt
+test-lane-layout: test-layout .WAIT test-check-flow .WAIT test-equivalence .WAIT test-check-floorplan test-check-vt
 test-lane-side: test-model test-bench-lanes18 .WAIT test-early
 
 # Mark a part passed with its time into the run
