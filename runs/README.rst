@@ -174,6 +174,9 @@ runs, its trial synthesis and the checks of the 36-lane build after the
 change. The runs that judged the review of R3-1, R3-2 and the pass clock are
 in the record "Review 4 checks".
 
+The record "CI time" gives the lanes of ``make test``, the time of each part
+before and after them, and the load that every timed run saw.
+
 Picture
 -------
 
