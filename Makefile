@@ -8,6 +8,7 @@ BUILD := build
 TOP := gambrel_jf
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 EARLY_JOBS ?= $(SIGNOFF_JOBS)
 
 # Tool command lines live in tools/
@@ -236,7 +237,7 @@ signoff:
 	$(MAKE) layout
 	$(MAKE) check-flow check-floorplan check-straps check-vt scan-shift four-state equivalence handoff
 	$(MAKE) chip-route
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Testbench record from a sign-off folder
 # The record names its run, so the name, the layout time and the flow commit must be given.

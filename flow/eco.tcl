@@ -103,6 +103,30 @@ foreach net [$block getNets] {
 }
 puts "eco: wires taken off $touched nets"
 
+# Take the wires off every net that the routing stage left in a violation
+set report [open $build_dir/route/route_drc.rpt]
+set violating {}
+foreach line [split [read $report] \n] {
+  if {[regexp {^\s*srcs:} $line]} {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend violating $name
+    }
+  }
+}
+close $report
+set rerouted 0
+foreach name [lsort -unique $violating] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name of the routing report is not in the design"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: wires taken off [llength [lsort -unique $violating]] more nets named in the routing report, $rerouted of them still wired"
+
 # Route the changes
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 file delete -force $stage_dir/eco_drc.rpt

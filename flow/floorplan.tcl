@@ -324,6 +324,8 @@ foreach pin $side_pins {
 # that touches such a blockage as a short. On the two pin layers the floorplan replaces them with
 # its own blockages, which leave a window 0.1 um deep and 0.1 um wider than the pin on each side
 # in front of every tower pin, so the pins stand on the outline and no wire can enter the notch.
+# The same strip inside the die is blocked between the pins too, because sign-off keeps the whole
+# notch blocked and marked other nets' wires that the router had run within spacing of a window.
 set window [expr {round(0.1 * $dbu)}]
 set notch_x [expr {round($notch_width * $dbu)}]
 set notch_y [expr {round($notch_height * $dbu)}]
@@ -344,21 +346,24 @@ foreach {layer pins} [list $pin_layer_vertical $top_pins $pin_layer_horizontal $
             lappend openings [list [expr {[$box yMin] - $window}] [expr {[$box yMax] + $window}]]
         }
     }
+    set pieces {}
     set start 0
+    foreach opening [lsort -integer -index 0 $openings] {
+        lappend pieces [list $start [lindex $opening 0]]
+        set start [lindex $opening 1]
+    }
     if {$layer eq $pin_layer_vertical} {
+        lappend pieces [list $start $notch_x]
         odb::dbObstruction_create $block $tech_layer 0 0 $notch_x [expr {$notch_y - $window}]
-        foreach opening [lsort -integer -index 0 $openings] {
-            odb::dbObstruction_create $block $tech_layer $start [expr {$notch_y - $window}] [lindex $opening 0] $notch_y
-            set start [lindex $opening 1]
+        foreach piece $pieces {
+            odb::dbObstruction_create $block $tech_layer [lindex $piece 0] [expr {$notch_y - $window}] [lindex $piece 1] [expr {$notch_y + $window}]
         }
-        odb::dbObstruction_create $block $tech_layer $start [expr {$notch_y - $window}] $notch_x $notch_y
     } else {
+        lappend pieces [list $start $notch_y]
         odb::dbObstruction_create $block $tech_layer 0 0 [expr {$notch_x - $window}] $notch_y
-        foreach opening [lsort -integer -index 0 $openings] {
-            odb::dbObstruction_create $block $tech_layer [expr {$notch_x - $window}] $start $notch_x [lindex $opening 0]
-            set start [lindex $opening 1]
+        foreach piece $pieces {
+            odb::dbObstruction_create $block $tech_layer [expr {$notch_x - $window}] [lindex $piece 0] [expr {$notch_x + $window}] [lindex $piece 1]
         }
-        odb::dbObstruction_create $block $tech_layer [expr {$notch_x - $window}] $start $notch_x $notch_y
     }
     puts "floorplan: notch blocked on $layer with [llength $openings] windows in front of its tower pins"
 }

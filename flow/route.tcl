@@ -86,8 +86,15 @@ foreach line [split [read $report] \n] {
 close $report
 puts "route: $violations router violations"
 check_antennas -report_file $stage_dir/antenna.rpt
+
+# Leave a few violations to the ECO stage
+# The ECO stage reroutes every net that the report names, so only a handful may pass on.
+set violation_limit 50
+if {$violations > $violation_limit} {
+  error "route: $violations router violations are left, more than the $violation_limit that the ECO stage reroutes, see $stage_dir/route_drc.rpt"
+}
 if {$violations > 0} {
-  error "route: $violations router violations are left, see $stage_dir/route_drc.rpt"
+  puts "route: $violations router violations left to the ECO stage"
 }
 
 # Time on extracted wires
