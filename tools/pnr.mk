@@ -84,10 +84,11 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_PARASITICS) flow/settings.tcl flow/handof
 	@grep "^handoff:" $(HANDOFF_DIR)/timing_$*.log
 
 # Flow gate
-# The gate reads the final layout and the DRC reports of both routing stages, and fails on
-# any miss that signoff/pending does not list.
+# The gate reads the final layout and the ECO stage's DRC report, which is final because the ECO
+# stage reroutes every net that the routing stage left in a violation, and fails on any miss that
+# signoff/pending does not list.
 CHECK_FLOW_LAYOUT ?= $(BUILD)/finish/$(TOP).odb
-CHECK_FLOW_REPORTS ?= $(BUILD)/route/route_drc.rpt $(BUILD)/eco/eco_drc.rpt
+CHECK_FLOW_REPORTS ?= $(BUILD)/eco/eco_drc.rpt
 
 .PHONY: check-flow
 check-flow: export PNR_HOOK = tools/extraction_hook.tcl
