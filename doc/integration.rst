@@ -8,9 +8,9 @@ resets and scan on its top edge. This page gives what you need to place it,
 power it, clock it and time it. The ports and registers are in the interface
 document, and the function is in the specification.
 
-The figures come from the layout of 20:59, the first with the tower pins on
-the outline, from sign-off 4 on it, and from the hand-off views that ``make
-handoff`` wrote from it. The tables marked as generated are written by ``make
+The figures come from the layout of 22:46, which ``make signoff`` rebuilt
+in a clean clone for release 1.0 (record "Release 1.0"), and from the
+hand-off views that ``make handoff`` wrote from it. The tables marked as generated are written by ``make
 integration-tables`` (``scripts/integration_tables.py``) from the finished
 DEF, the scan chain file and the clock reports.
 
@@ -32,7 +32,7 @@ Bounding box        244.080 x 196.560 um
 Notch, lower left   73.440 x 69.120 um
 Notch inner corner  (73.440, 69.120) um
 Area of the L       42,900.2 um2
-Layout              finished DEF, sha256 b80c9d00f91d
+Layout              finished DEF, sha256 4c365c60eb01
 ==================  =================================
 
 .. generated-end outline
@@ -161,12 +161,12 @@ clock pins are listed apart, because the port budgets do not count from them.
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
 Clock         Corner  Registers  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Early, late mean (ps)  SRAM clock pins (ps)
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
-``core_clk``  SS      27258      242.6     267.6      292.1     49.5       247.5, 287.7           218.9 to 268.7
-``core_clk``  TT      27258      183.1     200.3      219.9     36.8       185.6, 214.9           167.9 to 198.2
-``core_clk``  FF      27258      147.5     162.9      181.7     34.2       151.2, 174.5           137.6 to 158.7
-``cfg_clk``   SS      59         54.0      54.4       54.7      0.6        49.7, 59.1             none
+``core_clk``  SS      27258      242.0     267.5      292.7     50.7       247.4, 287.5           219.1 to 268.7
+``core_clk``  TT      27258      182.5     200.1      220.3     37.8       185.5, 214.7           168.1 to 198.2
+``core_clk``  FF      27258      146.8     162.7      181.6     34.8       151.1, 174.4           137.6 to 158.6
+``cfg_clk``   SS      59         54.0      54.4       54.6      0.6        49.7, 59.1             none
 ``cfg_clk``   TT      59         39.6      40.0       40.2      0.6        36.7, 43.3             none
-``cfg_clk``   FF      59         31.8      32.2       32.5      0.7        29.7, 34.8             none
+``cfg_clk``   FF      59         31.8      32.2       32.4      0.7        29.7, 34.8             none
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
 
 .. generated-end clocks

@@ -145,6 +145,24 @@ typical-only timing view are estimates.
      - 0
      - 24,461
      - ``layout-7-outline-pins.rst``
+   * - Sign-off 4, layout 20:59
+     - whole run, FAIL on routing
+     - +10.2
+     - 0
+     - +9.1
+     - n/a
+     - 2 (M4 spacing to the notch)
+     - 24,461
+     - ``signoff-4.rst``
+   * - Layout 22:46
+     - finish, 6 routing violations cleared by the ECO stage
+     - +6.94
+     - 0
+     - +9.1
+     - none left
+     - 0
+     - 24,467
+     - ``layout-7-outline-pins.rst``
    * - Hand-off views, layout 15:43
      - views read back, FAIL on the models' jet outputs
      - +16.68, OpenSTA read-back

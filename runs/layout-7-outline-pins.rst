@@ -48,6 +48,16 @@ closed on three sides, so no wire of the block enters the notch. The
 floorplan check, which now wants every notch pin on the outline, confirms
 that no wire or cell lies in the notch.
 
+Sign-off 4 on the layout of 20:59 then failed its routing check on two M4
+wires of other nets that ran 0.031 um from the notch's edge beside a window,
+because sign-off keeps the whole notch blocked (record "Sign-off 4"). The
+floorplan therefore also blocks the same 0.1 um strip inside the die between
+the windows, on the pins' layers, which keeps every other net as far from
+the notch as sign-off asks. The routing of 22:41 then left six end-of-line
+violations at two register files' pin columns, away from the notch. The
+routing stage now passes up to 50 violations to the ECO stage, which reroutes
+every net that the routing report names, and it cleared all six.
+
 ``make chip-route`` (``scripts/chip_route.tcl``) reads the hand-off abstract
 as a chip's router would. It places the block in R0 inside a top 20.16 um
 larger on every side, a whole number of every layer's track pitch, so that
@@ -60,21 +70,26 @@ Result
 ------
 
 With the same netlist, the fixed outline alone gave a layout byte-identical
-to that of 15:43. The layout of 20:59 has the pins on the outline.
+to that of 15:43. The layout of 20:59 has the pins on the outline, and that
+of 22:46 adds the blocked strip and the ECO stage's reroute.
 
-==============================  ==================  ==================
-Figure                          Layout 15:43        Layout 20:59
-==============================  ==================  ==================
-Die                             244.080 x 196.560   244.080 x 196.560
-Notch                           73.440 x 69.120     73.440 x 69.120
-Tower pins from the outline     0.096 um            0
-Router violations               0                   0
-Flow setup slack, all modes     +10.18 ps           +1.79 ps
-Flow hold slack, all modes      +7.05 ps            +6.95 ps
-Chip-level route, markers       724                 0
-Chip-level route, nets routed   628 of 628          628 of 628
-Chip-level route, opens         0                   0
-==============================  ==================  ==================
+==============================  =============  =============  =============
+Figure                          Layout 15:43   Layout 20:59   Layout 22:46
+==============================  =============  =============  =============
+Die (um)                        244.080 x      244.080 x      244.080 x
+                                196.560        196.560        196.560
+Notch (um)                      73.440 x       73.440 x       73.440 x
+                                69.120         69.120         69.120
+Tower pins from the outline     0.096 um       0              0
+Violations after routing        0              0              6
+Violations after the ECO        0              0              0
+Flow setup slack, all modes     +10.18 ps      +1.79 ps       +6.94 ps
+Flow hold slack, all modes      +7.05 ps       +6.95 ps       +9.1 ps
+Sign-off routing check          passed         2 M4 spacings  see below
+Chip-level route, markers       724            0              0
+Chip-level route, nets routed   628 of 628     628 of 628     628 of 628
+Chip-level route, opens         0              0              0
+==============================  =============  =============  =============
 
 The chip-level route of 21:03 printed::
 
