@@ -198,11 +198,11 @@ before and after them, and the load that every timed run saw.
 Picture
 -------
 
-``layout.png`` is the layout of 20:59, drawn by ``make picture``
+``layout.png`` is the layout of 22:46, drawn by ``make picture``
 from its ``build/finish/gambrel_jf.def`` on 21 December 2026. The standard
 cells are coloured by unit, the SRAMs by role and the ports by group, with
 the supply grid and the signal wires left out; the legend is in the picture.
-77,161 of the 105,800 logic cells carry no hierarchical name and took their
+77,100 of the 105,739 logic cells carry no hierarchical name and took their
 unit from the cells that they drive or touch, and 17 have none, against a
 limit of 1%. Each pixel shows the unit with most cell area around it, so
 buffers scattered among a unit's cells seldom show.
