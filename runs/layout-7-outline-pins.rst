@@ -85,7 +85,7 @@ Violations after routing        0              0              6
 Violations after the ECO        0              0              0
 Flow setup slack, all modes     +10.18 ps      +1.79 ps       +6.94 ps
 Flow hold slack, all modes      +7.05 ps       +6.95 ps       +9.1 ps
-Sign-off routing check          passed         2 M4 spacings  see below
+Sign-off routing check          passed         2 M4 spacings  passed
 Chip-level route, markers       724            0              0
 Chip-level route, nets routed   628 of 628     628 of 628     628 of 628
 Chip-level route, opens         0              0              0
@@ -98,7 +98,11 @@ The chip-level route of 21:03 printed::
 
 The sign-off command's routing check, run alone on a copy of the 15:43
 layout whose tower pin shapes were stretched to the outline, passed its six
-items, so sign-off does not count a pin on the notch's edge as a fault.
+items, so sign-off does not count a pin on the notch's edge as a fault. Run
+alone on the layout of 22:46 (``--only routing``, 16 minutes from 22:48), it
+passed its six items again::
+
+    PASS  routing      6 of 6 items passed, 988 s
 
 What was not checked
 --------------------
