@@ -46,23 +46,44 @@ proc read_table {path} {
 
 say "model $model at $tag, tolerance $tolerance ps"
 
+# Take the flat figures and each interface's reference arrival
+set flat {}
+foreach row [read_table $flat_figures] {
+  dict set flat [dict get $row figure] [dict get $row value_ps]
+}
+set reference_groups {tower_inputs core_in register_inputs cfg_in jet_outputs core_out register_outputs cfg_out}
+foreach {group prefix} $reference_groups {
+  foreach side {early late} {
+    if {![dict exists $flat ${group}_reference_$side]} {
+      miss "$flat_figures has no ${group}_reference_$side"
+      continue
+    }
+    set ${prefix}_$side [dict get $flat ${group}_reference_$side]
+  }
+}
+if {[llength $misses]} {
+  say "model $tag FAIL, [llength $misses] misses"
+  exit 1
+}
+say [format "reference arrival, early and late: core_clk in %.2f and %.2f ps, out %.2f and %.2f ps" \
+  $core_in_early $core_in_late $core_out_early $core_out_late]
+say [format "reference arrival, early and late: cfg_clk in %.2f and %.2f ps, out %.2f and %.2f ps" \
+  $cfg_in_early $cfg_in_late $cfg_out_early $cfg_out_late]
+
 # Take the mean insertion delay of each clock
 foreach row [read_table $clock_report] {
   if {[dict get $row corner] eq $tag && [dict get $row kind] eq "register"} {
-    set early([dict get $row clock]) [dict get $row mean_early_ps]
-    set late([dict get $row clock]) [dict get $row mean_late_ps]
+    set mean_early([dict get $row clock]) [dict get $row mean_early_ps]
+    set mean_late([dict get $row clock]) [dict get $row mean_late_ps]
   }
 }
 foreach clock {core_clk cfg_clk} {
-  if {![info exists early($clock)]} {
+  if {![info exists mean_early($clock)]} {
     error "handoff_check: $clock_report has no register line of $clock at $tag"
   }
 }
-set core_early $early(core_clk)
-set core_late $late(core_clk)
-set cfg_early $early(cfg_clk)
-set cfg_late $late(cfg_clk)
-say "mean insertion delay, early and late: core_clk $core_early and $core_late ps, cfg_clk $cfg_early and $cfg_late ps"
+say "mean insertion delay, early and late: core_clk $mean_early(core_clk) and $mean_late(core_clk) ps,\
+  cfg_clk $mean_early(cfg_clk) and $mean_late(cfg_clk) ps"
 
 # Load the top with the block's model
 foreach lib $lib_files([dict get $corner_of_tag $tag]) {
@@ -88,34 +109,44 @@ if {![llength $problems]} {
   say "read_sdc $top_sdc: no warnings"
 }
 
-# Compare the port slacks with the flat analysis
+# Read the worst port slack of each interface
 set groups [dict create \
   tower_inputs [get_ports {tower_*}] \
   jet_outputs [get_ports {jet_*}] \
   register_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}] \
   register_outputs [get_ports {cfg_ack cfg_rdata[*]}]]
-set flat {}
-foreach row [read_table $flat_figures] {
-  dict set flat [dict get $row figure] [dict get $row value_ps]
-}
-dict for {group ports} $groups {
-  foreach side {max min} word {setup hold} {
-    set slacks {}
-    foreach port $ports {
-      # Skip an input that drives nothing, because OpenSTA gives it a slack with no path behind it.
-      if {![llength [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]]} {
-        continue
+proc port_slacks {} {
+  set worst {}
+  dict for {group ports} $::groups {
+    foreach side {max min} word {setup hold} {
+      set slacks {}
+      foreach port $ports {
+        # Skip an input that drives nothing, because OpenSTA gives it a slack with no path behind it.
+        if {![llength [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]]} {
+          continue
+        }
+        set slack [get_property $port slack_$side]
+        if {[string is double -strict $slack] && abs($slack) < 1e20} {
+          lappend slacks $slack
+        }
       }
-      set slack [get_property $port slack_$side]
-      if {[string is double -strict $slack] && abs($slack) < 1e20} {
-        lappend slacks $slack
+      if {[llength $slacks]} {
+        dict set worst ${group}_$word [tcl::mathfunc::min {*}$slacks]
       }
     }
-    if {![llength $slacks]} {
+  }
+  return $worst
+}
+
+# Compare the port slacks with the flat analysis
+set top_slacks [port_slacks]
+dict for {group ports} $groups {
+  foreach word {setup hold} {
+    if {![dict exists $top_slacks ${group}_$word]} {
       miss "no $word slack on any of the $group at the top"
       continue
     }
-    set value [tcl::mathfunc::min {*}$slacks]
+    set value [dict get $top_slacks ${group}_$word]
     if {![dict exists $flat ${group}_$word]} {
       miss "$flat_figures has no ${group}_$word"
       continue
@@ -125,6 +156,28 @@ dict for {group ports} $groups {
     say [format "%-17s %-5s flat %+9.2f ps, top %+9.2f ps, %+6.2f ps apart" $group $word $flat_value $value $apart]
     if {abs($apart) > $tolerance} {
       miss [format "%s %s at the top is %+.2f ps from the flat analysis, over %.1f ps" $group $word $apart $tolerance]
+    }
+  }
+}
+
+# Read the top again against the mean insertion delay
+# This is the clock that the integration notes ask for, with the early mean as the min latency and the late
+# mean as the max on both sides. Its difference from the first reading moves the clock only, and shows how
+# far the flat port slacks are optimistic against such a clock. It is reported and not judged.
+foreach clock {core cfg} {
+  foreach direction {in out} {
+    set_clock_latency -min $mean_early(${clock}_clk) [get_clocks ${clock}_chip_$direction]
+    set_clock_latency -max $mean_late(${clock}_clk) [get_clocks ${clock}_chip_$direction]
+  }
+}
+set mean_slacks [port_slacks]
+dict for {group ports} $groups {
+  foreach word {setup hold} {
+    if {[dict exists $mean_slacks ${group}_$word] && [dict exists $flat ${group}_$word]} {
+      set value [dict get $mean_slacks ${group}_$word]
+      set flat_value [dict get $flat ${group}_$word]
+      say [format "%-17s %-5s flat %+9.2f ps, top at the mean %+9.2f ps, %+6.2f ps apart, not judged" \
+        $group $word $flat_value $value [expr {$value - $flat_value}]]
     }
   }
 }

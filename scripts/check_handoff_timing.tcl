@@ -150,6 +150,46 @@ dict for {group ports} $groups {
     say [format "%-17s %-5s %+9.2f ps over %d ports" $group $word $value [llength $slacks]]
   }
 }
+
+# Read each interface's reference pin
+# The model check gives the top's chip-side clocks these arrivals, so that both readings time the ports
+# against the same clock edge. OpenSTA takes the late arrival for setup and the early one for hold.
+set reference_of {}
+foreach line [split $sdc_text \n] {
+  if {![regexp {^\s*set_(?:input|output)_delay\s.*\[get_ports\s+\{([^\}]+)\}\]\s*$} $line -> port]} {
+    continue
+  }
+  set pin ""
+  regexp {\s-reference_pin\s+\[get_pins\s+\{([^\}]+)\}\]} $line -> pin
+  dict lappend reference_of [string trim $port] [string trim $pin]
+}
+dict for {group ports} $groups {
+  set pins {}
+  set bare 0
+  foreach port $ports {
+    set name [get_full_name $port]
+    set found [expr {[dict exists $reference_of $name] ? [dict get $reference_of $name] : {""}}]
+    if {"" in $found} {
+      incr bare
+    }
+    lappend pins {*}[lsearch -all -inline -not -exact $found ""]
+  }
+  set pins [lsort -unique $pins]
+  if {$bare || [llength $pins] != 1} {
+    miss "$group: $bare ports without a reference pin and [llength $pins] reference pins, where the top takes one"
+    continue
+  }
+  set pin [get_pins [lindex $pins 0]]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    miss "$group: no clock arrival at the reference pin [lindex $pins 0]"
+    continue
+  }
+  puts $output "${group}_reference_early\t$early"
+  puts $output "${group}_reference_late\t$late"
+  say [format "%-17s reference %s, early %.2f ps, late %.2f ps" $group [lindex $pins 0] $early $late]
+}
 close $output
 
 # Compare with sign-off
