@@ -214,22 +214,31 @@ pin. To use a budget, time the block with propagated clocks, and give the
 chip's side of each interface a clock whose latency is the block's mean
 insertion delay at that corner, with the early mean as its minimum and the
 late mean as its maximum (see the clock table). Then set the budget against
-that clock. ``tests/handoff/top.sdc`` does this for a top with one instance of
-the block. With ideal clocks, the timer takes the model's clock tree delay off
-every capture edge at the block, and every port slack moves by about 230 ps
-at SS.
+that clock. ``tests/handoff/top.sdc`` sets the same budgets for a top with one
+instance of the block. With ideal clocks, the timer takes the model's clock
+tree delay off every capture edge at the block, and every port slack moves by
+about 230 ps at SS.
 
 Each corner's model is written in a session of its own, without a driving
-cell on the ports, so apply your own drivers. The models already hold the
-block's 5% derates and the 10% derate on the SRAMs. Do not derate the block's
-instance again. The model leaves out the path exceptions inside the block
+cell on the ports, so apply your own drivers. The setup and hold arcs of the
+inputs already hold the block's 5% derates and the 10% derate on the SRAMs.
+The ``rising_edge`` arcs of the outputs do not. They are about 5% faster
+than the block's late path and 5% slower than its early path, so on the
+models the jet outputs read up to 22.7 ps and the register outputs up to
+12.1 ps better than on the netlist, at SS, for setup and for hold alike (run
+record "Hand-off views", section "One-instance top"). Do not derate the
+block's instance again, but keep this margin on the outputs until the models
+carry the derates. The model leaves out the path exceptions inside the block
 that end on a register, which touch no port arc.
 
 The SDCs time the outputs against one register's clock pin
 (``-reference_pin``). OpenSTA, which sign-off uses, takes that pin's late
-arrival for the setup of an output and its early arrival for the hold, which
-reads the output ports about 20 ps better at SS than a chip-side clock with
-the same derates does. The run record "Hand-off views" gives the figures.
+arrival for the setup of an output and its early arrival for the hold. The
+flat output slacks of the SDCs are therefore optimistic against a chip-side
+clock at the mean with the same derates, by 39.3 ps for setup and 39.0 ps
+for hold on the jet outputs at SS, and by 9.4 ps on the register outputs.
+The run record "Hand-off views", section "One-instance top", gives these
+figures for every corner from the model check on the layout of 22:46.
 Judge the outputs on the models with your own clock.
 
 Resets
@@ -354,8 +363,9 @@ do.
 
 The SDCs stand alone and source no file. Their port delays refer to one
 register's clock pin (``-reference_pin``), the register nearest the mean
-arrival at SS, so they load with the netlist only. With the models, use
-budgets as ``tests/handoff/top.sdc`` does.
+arrival at SS, so they load with the netlist only. With the models, set
+the budgets against a chip-side clock at the mean, as the section "Port
+budgets and timing models" describes.
 
 The SRAMs have only a typical timing and power view in the kit. Every figure
 that rests on them is an estimate: the setup and hold slack of paths through

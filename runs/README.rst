@@ -172,6 +172,15 @@ typical-only timing view are estimates.
      - n/a
      - 24,502
      - ``handoff.rst``
+   * - Hand-off models, layout 22:46
+     - model check, FAIL on the models' output arcs
+     - +12.43, OpenSTA read-back
+     - 0
+     - +8.97
+     - n/a
+     - n/a
+     - 24,467
+     - ``handoff.rst``
 
 Layout 10:43 met timing and routed clean, but its clock tree stage had
 rewired functional logic while it reordered the scan chains, and the first

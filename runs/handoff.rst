@@ -7,6 +7,8 @@ Run
 ``make handoff`` wrote the views from the layout of 15:43, the layout that
 sign-off 3 passed (its finished DEF has the same sha256 as the one sign-off 3
 read). No layout stage ran again: every stage's inputs matched their digests.
+The model check of the section "One-instance top" was run again on the
+layout of 22:46, and that section gives its run.
 ``make handoff-check`` then read each view back, with OpenSTA at two sessions
 of two threads, and ``make integration-tables`` wrote the tables of the
 integration notes.
@@ -82,60 +84,116 @@ One-instance top
 
 ``tests/handoff/top.v`` holds one instance of the block, and
 ``tests/handoff/top.sdc`` sets the budgets of ``constraints/func.sdc`` at its
-ports against a chip-side clock with the block's early and late mean
-insertion delay. The block's clocks are propagated. With ideal clocks, the
-first try, OpenSTA and the router both took the model's clock tree delay off
-every capture edge (``macro clock tree delay -231.12``), and the tower inputs
-read -120.65 ps against +97.97 ps flat.
+ports. The block's clocks are propagated. With ideal clocks, the first try,
+OpenSTA and the router both took the model's clock tree delay off every
+capture edge (``macro clock tree delay -231.12``), and the tower inputs read
+-120.65 ps against +97.97 ps flat.
+
+The model check was run again on the layout of 22:46, from 23:44 to
+23:52. ``make handoff`` rebuilt every layout stage, because the flow scripts
+had changed, and its finished DEF has the sha256 of the layout of 22:46
+(4c365c60eb01). The flat read-back ran in func at SS, TT and FF for the flat figures only. Its
+comparison with sign-off 3, whose layout is 15:43, missed by 3.2 to 4.3 ps at
+SS and TT, and make deletes the figures of a failed rule, so it ran with the
+rule's own command outside make. The model check then ran at each corner
+through make, with those figures taken as current (``make -o``) and with
+the clock reports rebuilt from the new layout. Shift mode was not read back,
+the layout check was not run, and the timing read-back's verdict against
+sign-off is not a result of this run.
+
+Reference of the chip-side clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first comparison set the top's chip-side clocks at the early and late
+mean insertion delay, while the SDC times every port against one register's
+clock pin. The two readings therefore used different clock edges, and the
+check measured that difference as well as the models. The top's chip-side
+clocks now take the reference register's own arrival at each corner. The flat
+read-back writes the reference pin of each interface, and that pin's early
+and late clock arrival, next to its port slacks. The model check reads them
+from there and fails if an interface has none or more than one.
+
+The path reports of the flat analysis at FF show which arrival OpenSTA
+takes. They come from a session of OpenSTA at 23:38 that read the same views
+as the check and ran ``report_checks -format full_clock_expanded`` on the
+worst ports, and a session on the top with the same arrivals. ``jet_data[48]`` is captured for setup at 174.08 ps, the late arrival
+of ``u_input_stage.row[190]``, and ``jet_data[31]`` for hold at 151.93 ps,
+its early arrival, with no reconvergence credit. An input is launched at the
+late arrival for setup and at the early one for hold. A chip-side clock gives
+an input the same edges with its max latency at the late arrival and its min
+latency at the early one. As the capturing clock of an output, OpenSTA takes
+its min latency for setup and its max latency for hold, so the output clocks
+carry the late arrival as their min latency and the early arrival as their
+max. The top's path reports show the same capture edges as the flat ones,
+886.78 ps and 151.93 ps.
+
+======  ============  =================================  ==========  =========
+Corner  Clock         Reference pin                      Early (ps)  Late (ps)
+======  ============  =================================  ==========  =========
+SS      ``core_clk``  ``u_input_stage.row[190]``         248.54      286.67
+TT      ``core_clk``  ``u_input_stage.row[190]``         186.61      214.34
+FF      ``core_clk``  ``u_input_stage.row[190]``         151.93      174.08
+SS      ``cfg_clk``   ``u_cfg_bridge.request_addr[0]``   49.69       59.08
+TT      ``cfg_clk``   ``u_cfg_bridge.request_addr[0]``   36.66       43.20
+FF      ``cfg_clk``   ``u_cfg_bridge.request_addr[0]``   29.62       34.66
+======  ============  =================================  ==========  =========
+
+Comparison
+~~~~~~~~~~
 
 Worst port slack by interface, flat (netlist, SPEF and SDC) against the top
-(Liberty model and ``tests/handoff/top.sdc``), in OpenSTA:
+(Liberty model and ``tests/handoff/top.sdc``), in OpenSTA. The top is read
+first with the reference arrivals, which the check judges, and then with the
+early and late mean insertion delay, which it reports without judging.
 
-======  ================  ==========  =========  =========  ========
-Corner  Interface         Setup flat  Setup top  Hold flat  Hold top
-======  ================  ==========  =========  =========  ========
-SS      tower inputs      +97.97      +98.32     +39.28     +39.55
-SS      jet outputs       +143.33     +125.00    +125.87    +104.79
-SS      register inputs   +4880.66    +4880.70   +35.10     +34.76
-SS      register outputs  +5001.24    +5003.60   +136.14    +137.01
-TT      tower inputs      +186.71     +189.03    +28.49     +27.29
-TT      jet outputs       +206.96     +191.29    +83.84     +69.84
-TT      register inputs   +4986.25    +4986.06   +17.80     +17.62
-TT      register outputs  +5072.01    +5073.14   +88.41     +88.87
-FF      tower inputs      +238.09     +242.49    +19.83     +17.00
-FF      jet outputs       +243.35     +228.19    +58.74     +49.24
-FF      register inputs   +5041.00    +5041.01   +10.81     +10.81
-FF      register outputs  +5111.50    +5112.02   +60.75     +60.86
-======  ================  ==========  =========  =========  ========
+======  ================  ========  ==================  ========  ========  ==================  ========
+Corner  Interface         Setup     Setup top           Setup     Hold      Hold top            Hold
+                          flat      (apart)             at mean   flat      (apart)             at mean
+======  ================  ========  ==================  ========  ========  ==================  ========
+SS      tower inputs      +92.84    +93.12 (+0.29)      +92.29    +52.03    +52.14 (+0.11)      +51.00
+SS      jet outputs       +141.37   +164.10 (+22.73)    +124.83   +115.83   +135.09 (+19.26)    +96.13
+SS      register inputs   +4891.40  +4891.28 (-0.12)    +4891.26  +36.15    +35.66 (-0.49)      +35.67
+SS      register outputs  +4996.04  +5008.17 (+12.13)   +4998.78  +135.83   +146.14 (+10.32)    +136.74
+TT      tower inputs      +200.02   +200.38 (+0.36)     +200.02   +33.59    +33.63 (+0.04)      +32.53
+TT      jet outputs       +206.29   +222.22 (+15.93)    +193.38   +79.29    +93.63 (+14.35)     +65.54
+TT      register inputs   +4987.17  +4986.99 (-0.19)    +4986.89  +18.71    +18.26 (-0.46)      +18.30
+TT      register outputs  +5068.65  +5076.62 (+7.97)    +5070.11  +88.19    +95.33 (+7.14)      +88.69
+FF      tower inputs      +253.46   +253.71 (+0.25)     +253.39   +21.81    +21.82 (+0.01)      +21.00
+FF      jet outputs       +241.93   +254.38 (+12.45)    +231.40   +57.93    +69.40 (+11.47)     +46.93
+FF      register inputs   +5040.33  +5040.37 (+0.04)    +5040.23  +11.54    +11.39 (-0.15)      +11.47
+FF      register outputs  +5108.97  +5114.74 (+5.77)    +5109.78  +60.61    +65.89 (+5.28)      +60.71
+======  ================  ========  ==================  ========  ========  ==================  ========
 
-Times are in ps. The check fails here, on the jet outputs at every corner,
-the tower inputs at TT and FF and the register outputs' setup at SS.
+Times are in ps. The check fails on the jet outputs and the register outputs
+at every corner. The tower inputs and the register inputs agree within
+0.5 ps.
 
-- The jet outputs read 9.5 to 21.1 ps lower at the top. The SDC times an
-  output against one register's clock pin, and OpenSTA takes that pin's late
-  arrival for the setup of an output and its early arrival for the hold. The
-  chip-side clock of the top takes the early mean for setup and the late
-  mean for hold, as OCV asks. The sign is that of this cause, but its size
-  is not fully accounted for: the reference register's spread predicts about
-  28 ps at FF where 15.2 ps was found. The flat figures, and sign-off 3's
-  output slacks on ``core_clk``, are optimistic by about this much against a
-  chip-side clock with the same derates.
-- The tower inputs read 2.3 ps (TT) and 4.4 ps (FF) higher for setup and
-  2.8 ps lower for hold at FF. The SDC's reference register was chosen at
-  SS, and at FF its late arrival is 183.6 ps against a late mean of
-  179.5 ps, and its early arrival 158.4 ps against 155.5 ps.
-- The register outputs' setup at SS reads 2.4 ps higher at the top. This is
-  not explained.
+The outputs read better at the top by 5 to 23 ps, for setup and for hold
+alike. Both readings use the same capture edge, so the difference is in the
+model. At FF, ``jet_data[48]`` arrives at 268.85 ps in the flat setup path
+and at 256.40 ps at the top, a ratio of 1.049, and ``jet_data[31]`` arrives
+at 217.86 ps in the flat hold path and at 229.33 ps at the top, a ratio of
+0.950. The models' ``rising_edge`` arcs therefore hold the delay from the clock
+pin to the output without derates, where the flat analysis applies the late
+derate of 1.05 for setup and the early derate of 0.95 for hold. The setup
+and hold arcs of the inputs agree with the flat analysis, so they hold the
+derates. The miss is about 5% of the delay from the clock pin to the output,
+which is about 480 ps on the jet outputs at SS and about 250 ps on the
+register outputs.
 
-The router's timer applies OCV to the reference pin as the top does. With
-the same top and models it gave port slacks within 5.3 ps of its own flat
-analysis at every corner (jet outputs within 4.6 ps, tower inputs within
-4.3 ps, register outputs' hold 5.3 ps at SS), which bounds the error of the
-models themselves at about 5 ps.
+The residual stays a miss. It is an error of the models and not of the
+check, and it is optimistic for setup and for hold. It goes away only when
+the model writer carries the derates into the output arcs, which changes the
+hand-off Liberty and was not done here.
 
-These misses stay listed until the outputs get a reference that both
-readings share, for example a virtual clock with the mean insertion delay in
-the hand-off SDCs.
+The reading at the mean shows what a chip-side clock at the mean, with the
+same derates, does to the outputs. The difference between the two readings
+of the top holds the model constant and moves only the clock. On the jet
+outputs it is -39.3 ps (setup) and -39.0 ps (hold) at SS, -28.8 and -28.1 ps
+at TT and -23.0 and -22.5 ps at FF, and on the register outputs -9.4 ps at
+SS. The flat output slacks, and sign-off's output slacks on the same SDC, are
+optimistic by this much against such a clock. The inputs move by 1.2 ps or
+less, because the reference register sits near the mean.
 
 Bad inputs
 ----------
@@ -159,6 +217,18 @@ Each check was seen to fail once:
   (``HANDOFF_CHECK_LIB_SS=build/handoff/gambrel_jf_FF.lib``) failed the model
   check with eight misses, among them
   ``jet_outputs hold flat +125.87 ps, top -62.24 ps, -188.11 ps apart``.
+- The FF model given as the SS one failed the model check again on the
+  layout of 22:46, with eight misses, among them
+  ``jet_outputs hold at the top is -138.36 ps from the flat analysis, over 2.0 ps``.
+- The flat figures of FF without the reference arrivals
+  (``build/handoff_check/bad_figures/timing_func_FF.tsv``) failed the model
+  check with eight misses before the top was read, for example
+  ``build/handoff_check/bad_figures/timing_func_FF.tsv has no tower_inputs_reference_early``.
+- The functional SDC with the ``-reference_pin`` taken off the ``-max``
+  input delay of ``tower_et[5]``
+  (``build/handoff_check/bad_reference/gambrel_jf_func.sdc``) failed the flat
+  read-back at FF with
+  ``MISS tower_inputs: 1 ports without a reference pin and 1 reference pins, where the top takes one``.
 - While the top's constraints were written, a ``set_clock_latency`` with two
   values stopped their read in the router's timer, and the model check failed
   on that error and on every port group left without slack.
