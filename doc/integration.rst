@@ -220,16 +220,25 @@ tree delay off every capture edge at the block, and every port slack moves by
 about 230 ps at SS.
 
 Each corner's model is written in a session of its own, without a driving
-cell on the ports, so apply your own drivers. The setup and hold arcs of the
-inputs already hold the block's 5% derates and the 10% derate on the SRAMs.
-The ``rising_edge`` arcs of the outputs do not. They are about 5% faster
-than the block's late path and 5% slower than its early path, so on the
-models the jet outputs read up to 22.7 ps and the register outputs up to
-12.1 ps better than on the netlist, at SS, for setup and for hold alike (run
-record "Hand-off views", section "One-instance top"). Do not derate the
-block's instance again, but keep this margin on the outputs until the models
-carry the derates. The model leaves out the path exceptions inside the block
-that end on a register, which touch no port arc.
+cell on the ports, so apply your own drivers. The models carry the block's
+delays as they are, without derates, and the chip derates them as it derates
+any cell:
+
+- Give the block's instance the chip's delay derates, ``set_timing_derate
+  -cell_delay`` and ``-net_delay`` with 0.95 early and 1.05 late, as
+  ``tests/handoff/top.sdc`` does for the whole top. The ``rising_edge`` arcs
+  of the outputs then read as the flat analysis of the block reads its
+  paths.
+- Do not derate the timing checks (``-cell_check``) of the block. The setup
+  and hold arcs of the inputs already hold the block's 5% derates and the 10%
+  derate on the SRAMs.
+
+With these derates the one-instance top gives every port group within 0.8 ps
+of the flat analysis at SS, TT and FF. Without them, the jet outputs read up
+to 22.7 ps and the register outputs up to 12.1 ps better than the netlist, at
+SS, for setup and for hold alike (run record "Hand-off views", section
+"One-instance top"). The model leaves out the path exceptions inside the
+block that end on a register, which touch no port arc.
 
 The SDCs time the outputs against one register's clock pin
 (``-reference_pin``). OpenSTA, which sign-off uses, takes that pin's late

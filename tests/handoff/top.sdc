@@ -46,6 +46,15 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Derate delays as the chip does
+# The chip derates every cell's delay arcs and every net by 5%, the block's model among them. The model's
+# clock-to-output arcs hold the block's delays without derates and take them here; its setup and hold
+# arcs already hold the block's derates and are timing checks, which -cell_delay leaves alone.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
 # Rows in
 set_input_delay -clock core_chip_in -max 285 [get_ports tower_*]
 set_input_delay -clock core_chip_in -min 0 [get_ports tower_*]
