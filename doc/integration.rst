@@ -234,20 +234,21 @@ any cell:
   derate on the SRAMs.
 
 With these derates the one-instance top gives every port group within 0.8 ps
-of the flat analysis at SS, TT and FF. Without them, the jet outputs read up
+of the flat analysis at SS, TT and FF (run record "Hand-off views", section
+"Read-back on the layout of 22:46"). Without them, the jet outputs read up
 to 22.7 ps and the register outputs up to 12.1 ps better than the netlist, at
-SS, for setup and for hold alike (run record "Hand-off views", section
-"One-instance top"). The model leaves out the path exceptions inside the
+SS, for setup and for hold alike (same record, section "One-instance
+top"). The model leaves out the path exceptions inside the
 block that end on a register, which touch no port arc.
 
 The SDCs time the outputs against one register's clock pin
 (``-reference_pin``). OpenSTA, which sign-off uses, takes that pin's late
 arrival for the setup of an output and its early arrival for the hold. The
 flat output slacks of the SDCs are therefore optimistic against a chip-side
-clock at the mean with the same derates, by 39.3 ps for setup and 39.0 ps
-for hold on the jet outputs at SS, and by 9.4 ps on the register outputs.
-The run record "Hand-off views", section "One-instance top", gives these
-figures for every corner from the model check on the layout of 22:46.
+clock at the mean with the same derates, by 39.5 ps for setup and 39.3 ps
+for hold on the jet outputs at SS, and by 9.8 ps on the register outputs.
+The run record "Hand-off views", section "Read-back on the layout of
+22:46", gives these figures for every corner.
 Judge the outputs on the models with your own clock.
 
 Resets
@@ -332,8 +333,8 @@ Pads                  16 um, two M9 straps of the pad's rail under each
 Bumps over the block  26 per rail, none over the notch
 Feed points           4 um apart along every M9 strap of the rail under
                       a pad, 208 per rail
-Static drop           VDD 2.72% (19.0 mV), VSS 2.16% (15.1 mV) of 0.70 V,
-                      at 213 mW, TT, the workload (sign-off 3)
+Static drop           VDD 2.73% (19.1 mV), VSS 2.14% (15.0 mV) of 0.70 V,
+                      at 213 mW, TT, the workload (sign-off 5)
 Limit                 3% of the supply per rail
 ====================  ====================================================
 

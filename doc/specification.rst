@@ -399,8 +399,8 @@ took the VDD drop from 5.82% to an estimated 3.08%, more than any later change
 to the core grid.
 
 The static drop limit is 3% per rail of the 0.7 V supply that the drop
-analysis uses, which is 21 mV. Sign-off 3 gave 2.72% (19.0 mV) on VDD and
-2.16% (15.1 mV) on VSS, so VDD keeps a margin of 0.28% of the supply.
+analysis uses, which is 21 mV. Sign-off 5 gave 2.73% (19.1 mV) on VDD and
+2.14% (15.0 mV) on VSS, so VDD keeps a margin of 0.27% of the supply.
 
 The chip's bumps stand on a 20 um grid centred on the die, with 16 um pads.
 Each rail's bumps are 40 um apart in x and in y, and the other rail's bumps

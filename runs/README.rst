@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each run below was made on 21 December 2026 in the build folder of this
-repository. Times name the run. Slack is the flow's own figure on extracted
+Each run below was made on 21 December 2026, or on 22 December where the
+row says so, in the build folder of this repository or of a clean clone. Times name the run. Slack is the flow's own figure on extracted
 wires unless a row says otherwise. Setup is at SS (0.63 V, 100 C) and hold at
 FF, with 5% derates and 10% on the SRAMs. Figures that rest on the SRAMs'
 typical-only timing view are estimates.
@@ -163,6 +163,15 @@ typical-only timing view are estimates.
      - 0
      - 24,467
      - ``layout-7-outline-pins.rst``
+   * - Sign-off 5, layout 22:46, clean clone, 22 December
+     - SIGNOFF PASS, 28 checks
+     - +12.43, sign-off
+     - 0
+     - +8.97, sign-off
+     - n/a
+     - 0
+     - 24,467
+     - ``signoff-5.rst``
    * - Hand-off views, layout 15:43
      - views read back, FAIL on the models' jet outputs
      - +16.68, OpenSTA read-back
@@ -181,6 +190,15 @@ typical-only timing view are estimates.
      - n/a
      - 24,467
      - ``handoff.rst``
+   * - Hand-off views, layout 22:46, 22 December
+     - every view read back, PASS
+     - +12.43, OpenSTA read-back
+     - 0
+     - +8.97
+     - n/a
+     - n/a
+     - 24,467
+     - ``handoff.rst``
 
 Layout 10:43 met timing and routed clean, but its clock tree stage had
 rewired functional logic while it reordered the scan chains, and the first
@@ -189,10 +207,12 @@ and a buffer at every port. Layout 15:43 carries the SRAMs' current to the
 mesh on M7 straps over them and a wider M5, which took the static drop under
 3%, and sign-off 3 passed on it. Layout 20:59 keeps the die, notch and core
 of RTL freeze as fixed figures and has the tower pins on the outline, where
-the chip's router reaches them.
+the chip's router reaches them. Sign-off 4 failed on it at two M4 wires
+beside the pin windows, the layout of 22:46 mends that, and sign-off 5
+passed on it from a clean clone.
 
-The record "Testbench runs of sign-off 3" gives the ten bench runs of
-sign-off 3 on the RTL and on both netlists, with their counts, FIGURE lines,
+The record "Testbench runs of sign-off 5" gives the ten bench runs of
+sign-off 5 on the RTL and on both netlists, with their counts, FIGURE lines,
 coverage and mutants. It is generated from that run's folder by
 ``make testbench-record``.
 

@@ -1,6 +1,84 @@
 Hand-off views
 ==============
 
+Read-back on the layout of 22:46
+--------------------------------
+
+On 22 December 2026, from 02:36 to 02:52, ``make handoff-check`` read back
+the views of the layout of 22:46 (finished DEF sha256 ``4c365c60eb01``, the
+layout that sign-off 5 passed) at the flow of commit 7b7f4c4, and ended::
+
+    handoff_check: PASS, every view read back
+
+The layout check found the abstract, the GDS and both netlists in
+agreement: 628 signal ports and two supply pins, the outline 244.080 x
+196.560 um with six vertices, and the same names in the LEF, the viewer's
+labels and the netlists. The timing read-back compared OpenSTA on the
+hand-off netlist, SPEF and SDCs with sign-off 5 (``runs/signoff-5-slack.txt``,
+written by ``scripts/signoff_slack.tcl`` from that run's report):
+
+=====  ======  ===============  ================  ==============  ===============
+Mode   Corner  Setup, sign-off  Setup, read-back  Hold, sign-off  Hold, read-back
+=====  ======  ===============  ================  ==============  ===============
+func   SS      +12.43           +12.43 (+0.00)    +22.70          +22.70 (-0.00)
+func   TT      +185.46          +185.14 (-0.32)   +14.80          +14.80 (+0.00)
+func   FF      +241.61          +241.93 (+0.32)   +8.97           +8.97 (+0.00)
+shift  SS      +2378.80         +2378.76 (-0.04)  +22.70          +22.70 (-0.00)
+shift  TT      +2487.10         +2487.17 (+0.07)  +14.80          +14.80 (+0.00)
+shift  FF      +2540.30         +2540.33 (+0.03)  +8.97           +8.97 (+0.00)
+=====  ======  ===============  ================  ==============  ===============
+
+Times are in ps. The model check read the one-instance top with the chip's
+5% delay derates (section "Derates at the top" below):
+
+======  ================  ========  ==================  ========  ========  ==================  ========
+Corner  Interface         Setup     Setup top           Setup     Hold      Hold top            Hold
+                          flat      (apart)             at mean   flat      (apart)             at mean
+======  ================  ========  ==================  ========  ========  ==================  ========
+SS      tower inputs      +92.84    +92.90 (+0.06)      +92.07    +52.03    +51.85 (-0.18)      +50.71
+SS      jet outputs       +141.37   +141.14 (-0.23)     +101.87   +115.83   +115.51 (-0.32)     +76.55
+SS      register inputs   +4891.40  +4891.06 (-0.34)    +4891.04  +36.15    +35.38 (-0.77)      +35.39
+SS      register outputs  +4996.04  +4995.62 (-0.41)    +4986.24  +135.83   +135.95 (+0.12)     +126.54
+TT      tower inputs      +200.02   +200.22 (+0.21)     +199.86   +33.59    +33.44 (-0.15)      +32.33
+TT      jet outputs       +206.29   +205.78 (-0.51)     +176.94   +79.29    +79.22 (-0.07)      +51.13
+TT      register inputs   +4987.17  +4986.84 (-0.34)    +4986.74  +18.71    +18.07 (-0.64)      +18.11
+TT      register outputs  +5068.65  +5068.29 (-0.36)    +5061.79  +88.19    +88.33 (+0.14)      +81.69
+FF      tower inputs      +253.46   +253.59 (+0.13)     +253.27   +21.81    +21.67 (-0.14)      +20.84
+FF      jet outputs       +241.93   +241.56 (-0.37)     +218.58   +57.93    +57.94 (+0.00)      +35.46
+FF      register inputs   +5040.33  +5040.25 (-0.08)    +5040.12  +11.54    +11.25 (-0.30)      +11.33
+FF      register outputs  +5108.97  +5108.74 (-0.23)    +5103.78  +60.61    +60.71 (+0.10)      +55.53
+======  ================  ========  ==================  ========  ========  ==================  ========
+
+
+Every port group reads within 0.8 ps of the flat analysis at every corner.
+The columns "at mean" are not judged: they give the top with a chip-side
+clock at the block's mean insertion delay, against which the flat jet
+outputs are optimistic by 39.5 ps (setup) and 39.3 ps (hold) at SS, 29.4 and
+28.2 ps at TT and 23.4 and 22.5 ps at FF, and the register outputs by 9.8
+and 9.3 ps at SS.
+
+Derates at the top
+~~~~~~~~~~~~~~~~~~
+
+The model check of 23:44 on 21 December (section "One-instance top")
+failed on the outputs, because the models' clock-to-output arcs hold the
+block's delays without derates, and the top applied none. A chip derates
+every cell's delay arcs, a hard block's model among them, so the top now
+carries the same ``set_timing_derate -cell_delay`` and ``-net_delay`` lines
+of 0.95 and 1.05 as the block's own constraints. ``-cell_delay`` leaves the
+timing checks alone, and the models' setup and hold arcs already hold the
+block's derates. The inputs moved by less than 0.8 ps with the change, and
+the outputs by about 5% of their clock-to-output delay, onto the flat
+figures. The check itself did not change, and it failed on the top without
+derates as the section "One-instance top" gives. The integration notes tell
+the chip which derates to apply to the block.
+
+Earlier read-backs
+------------------
+
+The sections below record the read-backs of 21 December on the layout of
+15:43 and the first model checks on the layout of 22:46.
+
 Run
 ---
 
@@ -181,10 +259,10 @@ derates. The miss is about 5% of the delay from the clock pin to the output,
 which is about 480 ps on the jet outputs at SS and about 250 ps on the
 register outputs.
 
-The residual stays a miss. It is an error of the models and not of the
-check, and it is optimistic for setup and for hold. It goes away only when
-the model writer carries the derates into the output arcs, which changes the
-hand-off Liberty and was not done here.
+The residual was listed as a miss of the models. It is optimistic for
+setup and for hold when the chip applies no derate to the block. The top
+now applies the chip's delay derates to the model, as the section "Derates
+at the top" gives, and the same models then read within 0.8 ps.
 
 The reading at the mean shows what a chip-side clock at the mean, with the
 same derates, does to the outputs. The difference between the two readings
@@ -241,7 +319,7 @@ Not checked
 - The abstract's obstructions over the L and the free notch are not read
   back.
 - Power views: the Liberty models carry no power, and the drop figures are
-  sign-off 3's.
+  sign-off 5's.
 - Scan capture has no mode of its own, so only shift and functional timing
   are read back.
 - The netlist with supplies is read for its port names only.
