@@ -172,6 +172,24 @@ typical-only timing view are estimates.
      - 0
      - 24,467
      - ``signoff-5.rst``
+   * - Release run, layout 22:46, commit b083300, 22 December
+     - SIGNOFF PASS, 29 checks, record compared
+     - +12.43, sign-off
+     - 0
+     - +8.97, sign-off
+     - n/a
+     - 0
+     - 24,467
+     - ``release-1.0.rst``
+   * - Sign-off 6, commit b083300, 22 December
+     - layout and own checks passed; sign-off command stopped after 17 checks
+     - +6.94
+     - 0
+     - +9.1
+     - none left
+     - 0
+     - 24,467
+     - ``release-1.0.rst``
    * - Hand-off views, layout 15:43
      - views read back, FAIL on the models' jet outputs
      - +16.68, OpenSTA read-back
@@ -209,7 +227,8 @@ mesh on M7 straps over them and a wider M5, which took the static drop under
 of RTL freeze as fixed figures and has the tower pins on the outline, where
 the chip's router reaches them. Sign-off 4 failed on it at two M4 wires
 beside the pin windows, the layout of 22:46 mends that, and sign-off 5
-passed on it from a clean clone.
+passed on it from a clean clone. The release run passed on the same layout
+at commit b083300, which is release 1.0 (record "Release 1.0").
 
 The record "Testbench runs of sign-off 5" gives the ten bench runs of
 sign-off 5 on the RTL and on both netlists, with their counts, FIGURE lines,

@@ -6,7 +6,8 @@ Read-back on the layout of 22:46
 
 On 22 December 2026, from 02:36 to 02:52, ``make handoff-check`` read back
 the views of the layout of 22:46 (finished DEF sha256 ``4c365c60eb01``, the
-layout that sign-off 5 passed) at the flow of commit 7b7f4c4, and ended::
+layout that sign-off 5 passed) with the files of commit f829a09, and
+ended::
 
     handoff_check: PASS, every view read back
 
