@@ -182,7 +182,8 @@ typical-only timing view are estimates.
      - 24,467
      - ``release-1.0.rst``
    * - Sign-off 6, commit b083300, 22 December
-     - layout and own checks passed; sign-off command stopped after 17 checks
+     - layout and own checks passed; sign-off command stopped after 17
+       checks, then run again alone: SIGNOFF PASS, 29 checks
      - +6.94
      - 0
      - +9.1

@@ -36,10 +36,11 @@ of its own.
      - SIGNOFF PASS, 29 checks, the record check among them
    * - Sign-off 6
      - b083300
-     - ``make signoff SIGNOFF_JOBS=5``
-     - 02:58 to 04:08, stopped
-     - layout, own checks, hand-off views and chip-level route passed; the
-       sign-off command was stopped after 17 checks had passed, as below
+     - ``make signoff SIGNOFF_JOBS=5``, its sign-off command run again
+       alone as ``signoff run signoff/gambrel_jf.toml -j 8``
+     - 02:58 to 04:08, stopped; 04:31 to 05:49
+     - layout, own checks, hand-off views and chip-level route passed;
+       then SIGNOFF PASS, 29 checks, the record check among them
 
 Commit b083300 differs from 8816bab in the one-instance top's constraints
 (``tests/handoff/top.sdc``), the hand-off check's reference file and its
@@ -70,9 +71,16 @@ Its sign-off command then passed lock, design, size, structure, placement,
 crossings, equiv, grid, lvs, bench, macros, coverage, electrical,
 parasitics, slack and corners. At 04:08 the two sign-off runs together left
 0.7 GB of the machine's 47 GB free, and a watchdog stopped sign-off 6 to
-keep the release run alive. Its sign-off command was started again alone in
-the same clone at 04:31; its verdict, if it came before this record was
-written, is in the section "Sign-off 6 again" below.
+keep the release run alive. Its sign-off command, the last step of ``make
+signoff``, was run again alone in the same clone on the same build, from
+04:31 to 05:49, and ended::
+
+    SIGNOFF PASS gambrel_jf: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+with the same figures as the release run and the record check compared
+(``runs/signoff-6-checks.txt``). The release commit has thus passed ``make
+signoff`` from a clean clone, in two sittings, as well as the release run.
 
 Main figures
 ------------
