@@ -224,6 +224,7 @@ module gambrel_jf #(
 
   raw_store u_raw_store (
     .clk                (core_clk),
+    .test_enable        (scan_en),
     .read_clk           (pass_clk),
     .write_enable       (row_valid),
     .write_address      ({newest_slot, row_index[5:1]}),
@@ -447,6 +448,7 @@ module gambrel_jf #(
 
   line_buffer u_line_buffer (
     .clk           (pass_clk),
+    .test_enable   (scan_en),
     .write_enable  (line_write_enable),
     .write_address (line_write_address),
     .write_row     (line_write_row),

@@ -2,6 +2,7 @@
 
 module line_buffer (
   input          clk,
+  input          test_enable,
   input          write_enable,
   input  [6:0]   write_address,
   input  [359:0] write_row,
@@ -21,7 +22,8 @@ module line_buffer (
         .read_data     (read_row[60*k +: 60]),
         .write_enable  (write_enable),
         .write_address (write_address),
-        .write_data    (write_row[60*k +: 60])
+        .write_data    (write_row[60*k +: 60]),
+        .test_enable   (test_enable)
       );
     end
   endgenerate

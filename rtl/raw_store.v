@@ -2,6 +2,7 @@
 
 module raw_store (
   input          clk,
+  input          test_enable,
   input          read_clk,
   input          write_enable,
   input  [6:0]   write_address,
@@ -41,7 +42,8 @@ module raw_store (
         .read_data     (even_data),
         .write_enable  (write_enable & ~write_odd),
         .write_address (write_address),
-        .write_data    (write_row[60*k +: 60])
+        .write_data    (write_row[60*k +: 60]),
+        .test_enable   (test_enable)
       );
 
       sram_2port odd_rows (
@@ -52,7 +54,8 @@ module raw_store (
         .read_data     (odd_data),
         .write_enable  (write_enable & write_odd),
         .write_address (write_address),
-        .write_data    (write_row[60*k +: 60])
+        .write_data    (write_row[60*k +: 60]),
+        .test_enable   (test_enable)
       );
 
       // Track which group each reader gets, beside the macros
