@@ -32,13 +32,14 @@ flow_source [file join $kit setRC.tcl]
 
 # Bar cells that scan or layout can't take
 # Flops must have a scan twin, so only DFFHQN stays. Scan flops come from scan insertion, and the
-# clock gate wrapper's ICGx1 stays the only clock gate.
+# clock gate wrappers' ICGx1 and ICGx8DC (the register file clock pins' gate) stay the only clock gates.
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
     *_ASAP7_75t_R
 }
 unset_dont_use ICGx1_ASAP7_75t_R
+unset_dont_use ICGx8DC_ASAP7_75t_R
 
 # Keep every register of the source under its own name and polarity
 set_register_policy keep
