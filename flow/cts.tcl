@@ -17,23 +17,44 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
 set_false_path -setup -from [get_ports scan_en]
 
-# Take the macro clock pins off the clock nets
-# The tree builder would give the register files a macro tree of their own, clocked well
-# ahead of the flops around them. They are hung on leaves of the register tree instead.
+# Take the register files' clock gates off the clock nets
+# Each register file clock pin is driven by a clock gate of its own, enabled by its port's registered
+# enable. The tree builder would give the gates and files a macro tree of their own, clocked well
+# ahead of the flops around them, so each gate's clock pin is taken off its net here and hung on a
+# leaf of the register tree below. A file pin that no gate drives stops the step.
 set block [ord::get_db_block]
 set macro_clock_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
-      $iterm disconnect
+    if {![string match *clk [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] ne [$iterm getNet]} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    if {[llength [[$iterm getNet] getITerms]] != 2} {
+      error "cts: the gate of [$inst getName]/[[$iterm getMTerm] getName] drives more than the file pin"
+    }
+    set clock_net [[$gate findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+      error "cts: clock gate [$gate getName] has no clock"
+    }
+    lappend macro_clock_pins $iterm
+    lappend macro_gates [list $gate $iterm [$clock_net getName]]
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+puts "cts: [llength $macro_gates] register file clock gates taken off the tree"
 
 # Build the tree
 # Options that only the router's own tree builder takes, such as its skew bound, come from
@@ -97,24 +118,19 @@ proc tree_leaves {root_net} {
   return $leaves
 }
 
-# Hang each macro beside the nearest leaf of the register tree
-# Each macro gets a buffer of its own, since both clock pins together load 50 fF, which would
-# slow a leaf of flops badly. The buffer starts on the net that feeds the nearest leaf buffer.
+# Hang each register file clock gate where the file's buffer stood
+# A gate starts on the net that feeds the leaf buffer nearest to its file pin, one level above the
+# leaves, since its own delay takes the place of a leaf buffer's. Its placement is kept: the placer
+# put it between its enable register and the file pin.
 set dbu [$block getDbUnitsPerMicron]
-set macro_pins [dict create]
-foreach pin $macro_clock_pins {
-  lassign $pin iterm net_name
-  dict lappend macro_pins [[$iterm getInst] getName] $iterm
-  dict set macro_root [[$iterm getInst] getName] $net_name
-}
 set leaves_of [dict create]
-set macro_buffers [dict create]
-dict for {macro_name iterms} $macro_pins {
-  set net_name [dict get $macro_root $macro_name]
+set gate_of_pin [dict create]
+foreach entry $macro_gates {
+  lassign $entry gate iterm net_name
   if {![dict exists $leaves_of $net_name]} {
     dict set leaves_of $net_name [tree_leaves [$block findNet $net_name]]
   }
-  set pin_box [[lindex $iterms 0] getBBox]
+  set pin_box [$iterm getBBox]
   set best ""
   set best_distance 1e18
   foreach leaf [dict get $leaves_of $net_name] {
@@ -131,26 +147,15 @@ dict for {macro_name iterms} $macro_pins {
     }
   }
   if {$best eq ""} {
-    error "cts: no register tree leaf found for $macro_name"
+    error "cts: no register tree leaf found for [$gate getName]"
   }
-
-  set buffer_name [string trim [regsub -all {[^A-Za-z0-9]+} $macro_name _] _]_clock_buffer
-  set buffer [odb::dbInst_create $block [$best getMaster] $buffer_name]
-  set leaf_net [odb::dbNet_create $block ${buffer_name}_net]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $leaf_net
-  foreach supply {VDD VSS} {
-    [$buffer findITerm $supply] connect [$block findNet $supply]
-  }
-  foreach iterm $iterms {
-    $iterm connect $leaf_net
-  }
-  $buffer setLocation [expr {int([$pin_box xCenter])}] [expr {int([$pin_box yCenter])}]
-  $buffer setPlacementStatus PLACED
-  dict set macro_buffers $macro_name $buffer
-  puts [format "cts: %s on %s, nearest leaf %s %.1f um away" $macro_name $buffer_name \
-    [$best getName] [expr {$best_distance / $dbu}]]
+  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+  set gate_box [$gate getBBox]
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  dict set gate_of_pin $pin_name $gate
+  puts [format "cts: %s on %s, nearest leaf %s %.1f um away, gate %.1f um from the pin" $pin_name \
+    [$gate getName] [$best getName] [expr {$best_distance / $dbu}] \
+    [expr {(abs([$gate_box xCenter] - [$pin_box xCenter]) + abs([$gate_box yCenter] - [$pin_box yCenter])) / double($dbu)}]]
 }
 
 # Reorder each scan chain by clock leaf
@@ -257,20 +262,27 @@ proc clock_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Move late macro clocks up the tree
-# A macro clocked a little before the flops around it eases the register file's 50 ps hold
-# requirement at its inputs, so each buffer climbs a level while it arrives after the mean.
+# Move late register file clocks up the tree
+# A file clocked a little before the flops around it eases its 50 ps hold requirement at its
+# inputs, so each gate climbs a level while its file pin arrives after the mean at the slow or the
+# fast corner.
 set target_offset -5.0
-for {set round 0} {$round < 3} {incr round} {
-  set mean [mean_clock_arrival core_clk slow]
+for {set round 0} {$round < 4} {incr round} {
+  set means [dict create]
+  foreach corner {slow fast} {
+    dict set means $corner [mean_clock_arrival core_clk $corner]
+  }
   set moved 0
-  dict for {macro_name buffer} $macro_buffers {
-    set offset [expr {[clock_arrival [get_pins [$buffer getName]/Y] slow] - $mean}]
+  dict for {pin_name gate} $gate_of_pin {
+    set offset -1e9
+    foreach corner {slow fast} {
+      set offset [expr {max($offset, [clock_arrival [get_pins $pin_name] $corner] - [dict get $means $corner])}]
+    }
     if {$offset <= $target_offset} {
       continue
     }
     set feed_driver ""
-    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
       if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         set feed_driver [$iterm getInst]
       }
@@ -278,11 +290,11 @@ for {set round 0} {$round < 3} {incr round} {
     if {$feed_driver eq ""} {
       continue
     }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[$feed_driver findITerm A] getNet]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [[$feed_driver findITerm A] getNet]
     incr moved
   }
-  puts "cts: round $round moved $moved macro clock buffers up a level"
+  puts "cts: round $round moved $moved register file clock gates up a level"
   if {$moved == 0} {
     break
   }
