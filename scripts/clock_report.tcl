@@ -57,3 +57,56 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 }
 close $file
 puts "clock_report: wrote $output"
+
+# Register file clock pins one by one
+# Each pin's arrival, midway between early and late, is given against the register mean of core_clk,
+# with its slew: the larger of the late rise and fall slews, at this corner alone.
+set register_mean ""
+foreach pin [all_registers -clock_pins -rise_clock core_clk] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]] || [[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+    continue
+  }
+  lappend register_arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+if {![info exists register_arrivals]} {
+  error "clock_report: no register clock pin of core_clk"
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set file_output [file join [file dirname $output] clock_files_$tag.tsv]
+set file [open $file_output w]
+puts $file "corner\tpin\tdriver\tarrival_ps\toffset_ps\tslew_ps"
+set offsets {}
+set slews {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match *clk [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set driver ""
+    if {[$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [[[$other getInst] getMaster] getName]
+        }
+      }
+    }
+    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    lappend offsets [expr {$arrival - $register_mean}]
+    lappend slews $slew
+    puts $file [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $tag [get_full_name $pin] $driver $arrival [expr {$arrival - $register_mean}] $slew]
+  }
+}
+close $file
+if {![llength $offsets]} {
+  error "clock_report: no register file clock pin found"
+}
+puts [format "clock_report: %s register file clock pins %d, offset from the register mean %.1f to %.1f ps, slew %.1f to %.1f ps" \
+  $tag [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+  [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews]]
+puts "clock_report: wrote $file_output"
