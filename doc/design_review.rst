@@ -9,7 +9,9 @@ the pass clock of the 18-lane build were then reviewed by a reader who had
 only the statement of work, the specification and the interface, and who
 worked their figures and cases through by hand. Its findings are the rows
 from R4-1 on. Each was checked against the RTL, the testbench, the
-constraints and the run records before it was taken. Each row gives the
+constraints and the run records before it was taken. The rows from R11-1 on
+come from one reading of the plan's release 1.1 change, the clock gates on
+the register files' ports, held before the change was made. Each row gives the
 failing case, its severity, the fix that the specification now carries or the
 reason for none, and the test or run that covers it. The runs are listed in
 ``runs/``, and the bench runs are named by their ``+test`` value.
@@ -270,3 +272,46 @@ reason for none, and the test or run that covers it. The runs are listed in
      - None. The kit gives no current-density rule, and the drop analysis
        does not judge it. The specification lists it as unchecked.
      - None.
+   * - R11-1
+     - Release 1.1: a port's address and write-data registers behind the
+       macro pin's gate, enabled by the registered enable, load one access
+       late. Raw store A then takes the odd row's data and address, and the
+       line buffer's first write of each pass 3 goes to address 64.
+     - function
+     - Only the macro pin's gate takes the registered enable. The enable,
+       address, write-data and read-data registers stay on the free-running
+       clock (``rtl/sram_2port.v``).
+     - The locked bench's ten runs on the RTL; the equivalence check and the
+       gate-level runs of sign-off on the layout of release 1.1.
+   * - R11-2
+     - Release 1.1: a bare ICGx1 gives the 25 fF file clock pin 357 ps of
+       slew at SS, over the 227 ps maximum transition, and moves the file
+       clock 50 to 70 ps late at FF, against its 50 ps input hold.
+     - timing
+     - The gate is ICGx8DC (26 to 33 ps of slew at TT, 38 to 53 ps at SS
+       alone at 27 fF), and the clock tree step hangs it where the file's
+       buffer stood.
+     - Sign-off checks ``clocks``, ``electrical`` and hold at FF; the file pin
+       arrivals and slews of the clock report at SS, TT and FF (run record
+       "Release 1.1").
+   * - R11-3
+     - Release 1.1: the released clock tree step took every macro clock pin
+       off its net and searched that net for register leaves. Behind a gate
+       it finds none and stops, and would have put both pins of a file on
+       one ungated buffer.
+     - flow
+     - The step takes the gates' clock pins off the tree, stops if a file
+       pin has no gate of its own, hangs each gate on the net above the
+       nearest leaf and moves it up while its file pin arrives late at SS or
+       FF. The closing count of file pin arrivals stays (``flow/cts.tcl``).
+     - The layout run through routing and ECO (run record "Release 1.1"),
+       the equivalence check of the final netlist and the clock report.
+   * - R11-4
+     - Release 1.1: a bench that counts each macro's clock edges against its
+       enabled accesses would reach inside the design, and an extra bench
+       does not count at a release.
+     - verification
+     - The locked bench judges function at the ports, the power goal of the
+       project's sign-off configuration (at most 150 mW) judges the gates'
+       effect, and sign-off's mutant check judges a stuck-open enable.
+     - Sign-off checks ``bench``, ``mutants`` and ``goals``.

@@ -38,6 +38,10 @@ inverts, so ``scan_out[i]`` returns the complement of the bits shifted in at
 ``scan_in[i]`` when chain ``i`` has an odd number of flops. The integration
 notes give the length of each chain.
 
+Release 1.1 changes nothing at the ports. Its register files' clock pins are
+gated inside the block by the ports' enables, so the block draws less power
+on the same workload; while ``scan_en`` is high every gate is open.
+
 Rows in
 -------
 

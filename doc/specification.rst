@@ -236,6 +236,18 @@ gated with the kit's integrated clock gate behind a wrapper. The gate's test
 enable is ``scan_en``, so every gated flop shifts. The pass clock gate of the
 18-lane build has the same test enable.
 
+From release 1.1 each of the 36 register file clock pins has a clock gate of
+its own (``macro_clock_gate`` in ``sram_2port``), enabled by the registered
+write or read enable of its port, with ``scan_en`` as test enable. A file
+then sees an edge on a port exactly on the cycles on which that port writes
+or reads, and on every cycle while ``scan_en`` is 1. The registers that hold
+the enables, the addresses, the write data and the read data stay on the
+free-running clock, so the gates change no value that a reader sees. The gate
+cell is ICGx8DC, which drives the 25 fF pin within the clock slew limit at
+every corner. At 18 lanes the raw store's read gates sit behind the pass
+clock gate. The ports, the schedule, the latency and the throughput are those
+of release 1.0.
+
 Schedule
 --------
 

@@ -21,6 +21,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Project goals
+# Release 1.1 gates the register files' clock pins by their ports' enables; a gate that stays open
+# changes only the power, which this goal holds.
+[[goal]]
+figure = "power_mw"
+max = 150
+
 # Macros
 [[macro]]
 name = "fakeregfile_128x64"
