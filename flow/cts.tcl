@@ -262,6 +262,22 @@ proc clock_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# Give a register file pin's clock arrival from its gate
+# With both corners loaded, the timer gives a clock behind a gate the slow corner's latency up to the
+# gate at the fast corner too, so a file pin's own arrival reads up to 70 ps late there. The pin's
+# arrival is taken as the arrival at its gate's clock pin, which no gate precedes, plus the gate's
+# rising clock arc at that corner. The wire from the gate to the pin, a few microns, is left out.
+proc gate_arc_delay {gate corner} {
+  with_output_to_variable text [list report_dcalc -corner $corner -from [get_pins $gate/CLK] -to [get_pins $gate/GCLK] -max]
+  if {![regexp {CLK \^ -> GCLK \^.*?Delay = ([-0-9.]+)} $text -> delay]} {
+    error "cts: no rising clock arc delay found for $gate at the $corner corner"
+  }
+  return $delay
+}
+proc file_pin_arrival {gate corner} {
+  return [expr {[clock_arrival [get_pins [$gate getName]/CLK] $corner] + [gate_arc_delay [$gate getName] $corner]}]
+}
+
 # Move late register file clocks up the tree
 # A file clocked a little before the flops around it eases its 50 ps hold requirement at its
 # inputs, so each gate climbs a level while its file pin arrives after the mean at the slow or the
@@ -276,7 +292,7 @@ for {set round 0} {$round < 4} {incr round} {
   dict for {pin_name gate} $gate_of_pin {
     set offset -1e9
     foreach corner {slow fast} {
-      set offset [expr {max($offset, [clock_arrival [get_pins $pin_name] $corner] - [dict get $means $corner])}]
+      set offset [expr {max($offset, [file_pin_arrival $gate $corner] - [dict get $means $corner])}]
     }
     if {$offset <= $target_offset} {
       continue
@@ -316,10 +332,10 @@ foreach corner {slow fast} {
 foreach corner {slow fast} {
   set mean [mean_clock_arrival core_clk $corner]
   set offsets {}
-  foreach pin [get_pins -hierarchical *macro/*clk] {
-    lappend offsets [expr {[clock_arrival $pin $corner] - $mean}]
+  dict for {pin_name gate} $gate_of_pin {
+    lappend offsets [expr {[file_pin_arrival $gate $corner] - $mean}]
   }
-  if {[llength $offsets] != [llength $macro_clock_pins]} {
+  if {[llength $offsets] != [llength $macro_clock_pins] || [llength [get_pins -hierarchical *macro/*clk]] != [llength $macro_clock_pins]} {
     error "cts: [llength $offsets] macro clock pins timed, [llength $macro_clock_pins] expected"
   }
   puts [format "cts: macro clock pins arrive %.1f to %.1f ps from the register mean at the %s corner" \
