@@ -244,6 +244,26 @@ in the record "Review 4 checks".
 The record "CI time" gives the lanes of ``make test``, the time of each part
 before and after them, and the load that every timed run saw.
 
+   * - Release 1.1 layout A 11:46, 22 December
+     - layout; sign-off power, ir, clocks and electrical only: electrical
+       FAIL on three file gate clock pins (460 to 478 ps of slew)
+     - none negative, flow ECO stage
+     - 0
+     - none negative, flow ECO stage
+     - not read
+     - not read
+     - not read
+     - ``release-1.1-work.rst``
+   * - Release 1.1 layout B 14:38, 22 December
+     - layout through finish; no sign-off check run
+     - none negative, flow ECO stage
+     - 0
+     - none negative, flow ECO stage
+     - not read
+     - not read
+     - not read
+     - ``release-1.1-work.rst``
+
 Picture
 -------
 
