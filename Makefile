@@ -38,6 +38,7 @@ help:
 	@echo "make picture          picture of the finished layout, cells coloured by unit, in $(BUILD)/picture"
 	@echo "make scan-shift       scan shift simulation through every chain"
 	@echo "make equivalence      synthesized netlist against the RTL"
+	@echo "make regfile-gate     register file wrapper with its clock gates working and held open"
 	@echo "make test             what CI runs"
 	@echo "make signoff          every stage from a clean build, then the sign-off command"
 	@echo "make testbench-record SIGNOFF_NAME=... SIGNOFF_LAYOUT=... SIGNOFF_COMMIT=...  runs/testbench.rst from a sign-off folder"
@@ -193,7 +194,7 @@ TEST_DIR := $(BUILD)/test
 TEST_JOBS := 8
 TEST_SIGNOFF_JOBS := 3
 TEST_EARLY_JOBS := 4
-TEST_PARTS := model signoff-bench bench-lanes18 layout check-flow check-floorplan check-vt early equivalence
+TEST_PARTS := model signoff-bench bench-lanes18 regfile-gate regfile-gate-fault layout check-flow check-floorplan check-vt early equivalence
 
 test:
 	@rm -rf $(TEST_DIR)
@@ -220,7 +221,7 @@ test:
 test-lanes: test-lane-function test-lane-layout test-lane-side
 test-lane-function: test-signoff-bench
 test-lane-layout: test-layout .WAIT test-check-flow .WAIT test-equivalence .WAIT test-check-floorplan test-check-vt
-test-lane-side: test-model test-bench-lanes18 .WAIT test-early
+test-lane-side: test-model test-bench-lanes18 test-regfile-gate test-regfile-gate-fault .WAIT test-early
 
 # Mark a part passed with its time into the run
 define test_part
