@@ -169,3 +169,36 @@ bench-lanes18-one-edge: $(BENCH18_DIR)/obj/$(BENCH_TOP)
 	else \
 		echo "one_edge: the bench did not fail, see $$log"; exit 1; \
 	fi
+
+# Register file wrapper with its clock gates' test pin low and high
+# Stands in for the mutant check on its survivor that holds a file clock gate's test pin at 1 (see
+# signoff/pending). The same traffic must give the same read data with the gates open, and a working
+# gate must pass an edge on exactly the enabled cycles. With a file model that reads on every edge,
+# whatever its enable, the bench must fail: regfile-gate-fault shows that it does.
+REGFILE_GATE_DIR := build/regfile_gate
+REGFILE_GATE_TOP := regfile_gate_tb
+REGFILE_GATE_SOURCES := tests/regfile_gate/regfile_gate_tb.sv rtl/sram_2port.v rtl/clock_gate.v $(STDCELL_SEQ_MODEL)
+REGFILE_GATE_FLAGS := --binary --timing -j $(SIM_THREADS) --top-module $(REGFILE_GATE_TOP) -Wno-fatal -Wno-lint -Wno-style
+
+$(REGFILE_GATE_DIR)/%/obj/$(REGFILE_GATE_TOP): $(REGFILE_GATE_SOURCES) tb/models/fakeregfile_128x64.v \
+                                              tests/regfile_gate/reads_every_edge_model.v
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+	@mkdir -p $(@D)
+	verilator $(REGFILE_GATE_FLAGS) -Mdir $(@D) -o $(REGFILE_GATE_TOP) $(REGFILE_GATE_SOURCES) \
+		$(if $(filter fault,$*),tests/regfile_gate/reads_every_edge_model.v,tb/models/fakeregfile_128x64.v) \
+		> $(REGFILE_GATE_DIR)/$*/build.log 2>&1 || { tail -n 30 $(REGFILE_GATE_DIR)/$*/build.log; exit 1; }
+
+.PHONY: regfile-gate regfile-gate-fault
+regfile-gate: $(REGFILE_GATE_DIR)/model/obj/$(REGFILE_GATE_TOP)
+	@log=$(REGFILE_GATE_DIR)/model/run.log; $< > $$log 2>&1; status=$$?; grep -v "^- " $$log; \
+	verdict=$$(awk '/^- (.*: Verilog \$$finish|S i m u l a t i o n)/ { exit } { line = $$0 } END { print line }' $$log); \
+	test $$status -eq 0 && test "$$verdict" = "BENCH PASS" || { echo "regfile-gate: FAIL, see $$log"; exit 1; }; \
+	echo "regfile-gate: PASS"
+
+regfile-gate-fault: $(REGFILE_GATE_DIR)/fault/obj/$(REGFILE_GATE_TOP)
+	@log=$(REGFILE_GATE_DIR)/fault/run.log; $< > $$log 2>&1; \
+	if grep -q "^BENCH FAIL: the read data differ with the gates open" $$log; then \
+		echo "regfile-gate-fault: the bench fails on the faulty file model as it must"; \
+	else \
+		echo "regfile-gate-fault: the bench did not fail on the faulty file model, see $$log"; exit 1; \
+	fi
