@@ -110,3 +110,68 @@ puts [format "clock_report: %s register file clock pins %d, offset from the regi
   $tag [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
   [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews]]
 puts "clock_report: wrote $file_output"
+
+# Worst slack at the register files' inputs
+# Setup and hold at every data, address and enable pin of each file, in the mode and at the corner
+# of this session, leaving out the pins that tie cells hold; a pin without a timed path stops the report; hold at FF is the case that a late file clock pin makes harder.
+set inputs_output [file join [file dirname $output] clock_file_inputs_$tag.tsv]
+set file [open $inputs_output w]
+puts $file "corner\tfile\tpins\tworst_setup_ps\tsetup_pin\tworst_hold_ps\thold_pin"
+set worst_setup ""
+set worst_hold ""
+set pins_read 0
+set tied_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set file_setup ""
+  set file_hold ""
+  set file_pins 0
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || [string match *clk $name] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    # A pin held by a tie cell carries no path
+    set tied 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      incr tied_pins
+      continue
+    }
+    set pin [get_pins [$inst getName]/$name]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e6 || abs($hold) > 1e6} {
+      error "clock_report: [get_full_name $pin] has no timed slack (setup '$setup', hold '$hold')"
+    }
+    incr file_pins
+    if {$file_setup eq "" || $setup < [lindex $file_setup 0]} {
+      set file_setup [list $setup [get_full_name $pin]]
+    }
+    if {$file_hold eq "" || $hold < [lindex $file_hold 0]} {
+      set file_hold [list $hold [get_full_name $pin]]
+    }
+  }
+  if {!$file_pins} {
+    error "clock_report: no connected input pin on [$inst getName]"
+  }
+  incr pins_read $file_pins
+  puts $file [format "%s\t%s\t%d\t%.1f\t%s\t%.1f\t%s" $tag [string map {\\ ""} [$inst getName]] $file_pins [lindex $file_setup 0] \
+    [lindex $file_setup 1] [lindex $file_hold 0] [lindex $file_hold 1]]
+  if {$worst_setup eq "" || [lindex $file_setup 0] < [lindex $worst_setup 0]} {
+    set worst_setup $file_setup
+  }
+  if {$worst_hold eq "" || [lindex $file_hold 0] < [lindex $worst_hold 0]} {
+    set worst_hold $file_hold
+  }
+}
+close $file
+puts [format "clock_report: %s register file inputs %d pins timed, %d tied off, worst setup slack %.1f ps at %s, worst hold slack %.1f ps at %s" \
+  $tag $pins_read $tied_pins [lindex $worst_setup 0] [lindex $worst_setup 1] [lindex $worst_hold 0] [lindex $worst_hold 1]]
+puts "clock_report: wrote $inputs_output"
