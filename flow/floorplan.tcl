@@ -404,46 +404,78 @@ foreach {side stretches} [list top $top_stretches right $right_stretches] {
     puts "floorplan: pins may use the $side edge at [join $text {, }] um"
 }
 
-# Group the other ports by interface
-# The register port takes the top edge's left end over the bridge, and the core clock and reset the stretch nearest the middle.
-set register_stretch [lindex $top_stretches 0]
-set clock_stretch $register_stretch
-foreach stretch $top_stretches {
-    set offset [expr {abs(([lindex $stretch 0] + [lindex $stretch 1]) / 2.0 - $width / 2.0)}]
-    set best [expr {abs(([lindex $clock_stretch 0] + [lindex $clock_stretch 1]) / 2.0 - $width / 2.0)}]
-    if {$offset < $best} {
-        set clock_stretch $stretch
+# Place the other pins where release 1.0 has them
+# Release 1.0 placed these pins with place_pins in the stretches above: the register port at the top
+# edge's left end, the core clock and reset in the stretch nearest the middle, scan along the top edge
+# and the jets on the right edge. place_pins orders pins by the netlist's connections, so release
+# 1.1's netlist moved 197 of them. The pins are part of the released interface, so the
+# floorplan now places every one from flow/pins.tsv, which scripts/pin_table.py wrote from release
+# 1.0's floorplan, and checks that each pin's centre lies in a stretch that place_pins could use. The tower pins,
+# placed by rule above, must equal their rows.
+set pin_table flow/pins.tsv
+set handle [open $pin_table]
+set pin_rows {}
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string match "name\t*" $line]} {
+        continue
     }
+    set fields [split $line \t]
+    if {[llength $fields] != 7 || ![string is integer -strict [lindex $fields 3]] || ![string is integer -strict [lindex $fields 6]]} {
+        error "floorplan: a row of $pin_table does not parse: $line"
+    }
+    lappend pin_rows $fields
 }
-set excludes {}
-foreach {side stretches length} [list top $top_stretches $width right $right_stretches $height] {
-    set start 0.0
+close $handle
+proc in_stretches {low high stretches} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set center [expr {($low + $high) / 2.0}]
     foreach stretch $stretches {
-        if {[lindex $stretch 0] > $start} {
-            lappend excludes -exclude $side:$start-[lindex $stretch 0]
+        if {$center >= [lindex $stretch 0] * $dbu && $center <= [lindex $stretch 1] * $dbu} {
+            return 1
         }
-        set start [lindex $stretch 1]
     }
-    lappend excludes -exclude $side:$start-$length
+    return 0
 }
-lappend excludes -exclude left:* -exclude bottom:*
-
-set register_ports {}
-set scan_ports {}
-set jet_ports {}
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    switch -glob $name {
-        cfg_* {lappend register_ports $name}
-        scan_* {lappend scan_ports $name}
-        jet_* {lappend jet_ports $name}
+set table_names [dict create]
+set placed_from_table 0
+set equal_by_rule 0
+foreach row $pin_rows {
+    lassign $row name layer status x0 y0 x1 y1
+    dict set table_names $name 1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "floorplan: $pin_table names $name, which is no port of the design"
+    }
+    set bpins [$bterm getBPins]
+    if {[string match tower_* $name]} {
+        set boxes [expr {[llength $bpins] == 1 ? [[lindex $bpins 0] getBoxes] : {}}]
+        set box [lindex $boxes 0]
+        if {[llength $boxes] != 1 || [[$box getTechLayer] getName] ne $layer || [$box xMin] != $x0 || [$box yMin] != $y0 \
+                || [$box xMax] != $x1 || [$box yMax] != $y1} {
+            error "floorplan: tower pin $name does not stand where $pin_table has it"
+        }
+        incr equal_by_rule
+        continue
+    }
+    if {[llength $bpins]} {
+        error "floorplan: $name has a pin already"
+    }
+    set free [expr {$y1 == round($height * $dbu) ? [in_stretches $x0 $x1 $top_stretches] \
+                        : ($x1 == round($width * $dbu) ? [in_stretches $y0 $y1 $right_stretches] : 0)}]
+    if {!$free} {
+        error "floorplan: $name of $pin_table is not in a free stretch of the top or right edge"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus $status
+    incr placed_from_table
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $table_names [$bterm getName]]} {
+        error "floorplan: port [$bterm getName] has no row in $pin_table"
     }
 }
-set_io_pin_constraint -pin_names $register_ports -region top:[join $register_stretch -]
-set_io_pin_constraint -pin_names {core_clk core_rst_n} -region top:[join $clock_stretch -]
-set_io_pin_constraint -pin_names $scan_ports -region top:*
-set_io_pin_constraint -pin_names $jet_ports -region right:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excludes
+puts "floorplan: $placed_from_table pins placed from $pin_table, $equal_by_rule tower pins equal to their rows"
 
 # Insert well taps
 # Every row piece begins and ends with a tap, so that the short rows in the macro channels are tapped too.

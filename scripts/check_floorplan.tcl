@@ -282,6 +282,52 @@ dict for {name place} $pin_side {
 }
 report "pin sides" [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins on the wrong side [lrange $misplaced 0 4]"
 
+# Check the pin positions against the released ones
+# flow/pins.tsv holds every signal pin of release 1.0, layer and box; each pin must equal its row, and
+# the table and the design must name the same ports. PIN_TABLE in the environment names another table.
+set pin_table flow/pins.tsv
+if {[info exists ::env(PIN_TABLE)]} {
+    set pin_table $::env(PIN_TABLE)
+}
+set moved {}
+set table_count 0
+if {[catch {open $pin_table} handle]} {
+    report "pin positions" 0 "no readable pin table $pin_table"
+} else {
+    set table_names [dict create]
+    while {[gets $handle line] >= 0} {
+        if {[string match "#*" $line] || [string match "name\t*" $line]} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 7} {
+            lappend moved "unparsed row '$line'"
+            continue
+        }
+        lassign $fields name layer status x0 y0 x1 y1
+        incr table_count
+        dict set table_names $name 1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            lappend moved "$name (no such port)"
+            continue
+        }
+        set box [pin_box $bterm]
+        if {$box eq "" || [[$box getTechLayer] getName] ne $layer || [$box xMin] != $x0 || [$box yMin] != $y0 \
+                || [$box xMax] != $x1 || [$box yMax] != $y1} {
+            lappend moved $name
+        }
+    }
+    close $handle
+    foreach name [dict keys $pin_side] {
+        if {![dict exists $table_names $name]} {
+            lappend moved "$name (no row)"
+        }
+    }
+    report "pin positions" [expr {$table_count > 0 && [llength $moved] == 0}] \
+        "[llength $moved] of $table_count pins differ from $pin_table [lrange $moved 0 4]"
+}
+
 # Check the tower bus order
 # Bit 10l+b of lane l comes before bit 10l+b+1, left to right on the notch's top edge for lanes 0 to 17 and then top to bottom on its right edge.
 set order_faults {}
