@@ -34,7 +34,7 @@ $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(BUILD)/$(1)/inputs.sha
 endef
 
 # Stages
-$(eval $(call pnr_stage,floorplan,2_floorplan,flow/settings.tcl flow/floorplan.tcl $(FLOW_NETLIST)))
+$(eval $(call pnr_stage,floorplan,2_floorplan,flow/settings.tcl flow/floorplan.tcl flow/pins.tsv $(FLOW_NETLIST)))
 $(eval $(call pnr_stage,power_grid,3_power_grid,flow/settings.tcl flow/power_grid.tcl $(BUILD)/floorplan/2_floorplan.odb))
 $(eval $(call pnr_stage,place,4_place,flow/settings.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl constraints/func.sdc $(BUILD)/power_grid/3_power_grid.odb))
 $(eval $(call pnr_stage,cts,5_cts,flow/settings.tcl flow/cts.tcl tools/cts_hook.tcl constraints/func.sdc $(BUILD)/place/4_place.odb))
