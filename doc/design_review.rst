@@ -281,8 +281,11 @@ reason for none, and the test or run that covers it. The runs are listed in
      - Only the macro pin's gate takes the registered enable. The enable,
        address, write-data and read-data registers stay on the free-running
        clock (``rtl/sram_2port.v``).
-     - The locked bench's ten runs on the RTL; the equivalence check and the
-       gate-level runs of sign-off on the layout of release 1.1.
+     - The locked bench's ten runs on the RTL, on the synthesized and on the
+       final netlist (sign-off checks ``bench`` and ``gatesim``), the
+       equivalence checks, and ``make regfile-gate``, which compares the
+       wrapper's read data with the gates working and held open (run record
+       "Release 1.1").
    * - R11-2
      - Release 1.1: a bare ICGx1 gives the 25 fF file clock pin 357 ps of
        slew at SS, over the 227 ps maximum transition, and moves the file
@@ -304,14 +307,21 @@ reason for none, and the test or run that covers it. The runs are listed in
        pin has no gate of its own, hangs each gate on the net above the
        nearest leaf and moves it up while its file pin arrives late at SS or
        FF. The closing count of file pin arrivals stays (``flow/cts.tcl``).
-     - The layout run through routing and ECO (run record "Release 1.1"),
-       the equivalence check of the final netlist and the clock report.
+     - The layout run through routing and ECO, sign-off checks ``clocks``,
+       ``slack`` and ``equiv``, and the clock report's file pin arrivals
+       and file input slacks at SS, TT and FF (run record "Release 1.1").
    * - R11-4
      - Release 1.1: a bench that counts each macro's clock edges against its
        enabled accesses would reach inside the design, and an extra bench
        does not count at a release.
      - verification
-     - The locked bench judges function at the ports, the power goal of the
-       project's sign-off configuration (at most 150 mW) judges the gates'
-       effect, and sign-off's mutant check judges a stuck-open enable.
-     - Sign-off checks ``bench``, ``mutants`` and ``goals``.
+     - The locked bench judges function at the ports, and the power goal of
+       the project's sign-off configuration (at most 150 mW) judges the
+       gates' effect. ``make regfile-gate`` runs the wrapper alone, outside
+       sign-off: each file clock pin must see an edge on exactly the cycles
+       whose registered enable is 1, and the read data must not change when
+       the gates' test pin holds them open. The mutant check draws a stuck
+       test pin on a read gate and keeps it as a survivor, which leaves the
+       check at 25 of 30 and open (``tb/pending``).
+     - Sign-off checks ``bench`` and ``goals``; ``make regfile-gate`` and
+       ``make regfile-gate-fault``; the mutant check, open.

@@ -8,9 +8,12 @@ resets and scan on its top edge. This page gives what you need to place it,
 power it, clock it and time it. The ports and registers are in the interface
 document, and the function is in the specification.
 
-The figures come from the layout of 22:46, which ``make signoff`` rebuilt
-in a clean clone for release 1.0 (record "Release 1.0"), and from the
-hand-off views that ``make handoff`` wrote from it. The tables marked as generated are written by ``make
+The figures come from the layout of release 1.1, the layout of 18:32 that
+``make signoff`` built in a clean clone for sign-off 8 (record "Release
+1.1"), and from the hand-off views that ``make handoff`` wrote from it.
+Release 1.1 keeps release 1.0's outline, pins, ports and constraints, and
+gates each SRAM clock pin inside the block, which changes the power, the
+drop and the clock insertion delay given here. The tables marked as generated are written by ``make
 integration-tables`` (``scripts/integration_tables.py``) from the finished
 DEF, the scan chain file and the clock reports.
 
@@ -32,7 +35,7 @@ Bounding box        244.080 x 196.560 um
 Notch, lower left   73.440 x 69.120 um
 Notch inner corner  (73.440, 69.120) um
 Area of the L       42,900.2 um2
-Layout              finished DEF, sha256 4c365c60eb01
+Layout              finished DEF, sha256 432d09f82b01
 ==================  =================================
 
 .. generated-end outline
@@ -147,7 +150,9 @@ Clocks
 
 ``core_clk`` runs at 1.403 GHz (712.7 ps) and ``cfg_clk`` at 100 MHz,
 asynchronous to each other. In scan shift both run at 200 MHz (5 ns). Every
-SRAM runs both ports on ``core_clk``.
+SRAM runs both ports on ``core_clk``. From release 1.1 each SRAM clock pin is
+driven by a clock gate of its own, open on the cycles on which that port
+reads or writes and on every cycle while ``scan_en`` is high.
 
 The table gives the insertion delay from each clock pin to the block's
 registers at each corner, on the extracted wires of the hand-off SPEF. A
@@ -161,15 +166,20 @@ clock pins are listed apart, because the port budgets do not count from them.
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
 Clock         Corner  Registers  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Early, late mean (ps)  SRAM clock pins (ps)
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
-``core_clk``  SS      27258      242.0     267.5      292.7     50.7       247.4, 287.5           219.1 to 268.7
-``core_clk``  TT      27258      182.5     200.1      220.3     37.8       185.5, 214.7           168.1 to 198.2
-``core_clk``  FF      27258      146.8     162.7      181.6     34.8       151.1, 174.4           137.6 to 158.6
-``cfg_clk``   SS      59         54.0      54.4       54.6      0.6        49.7, 59.1             none
+``core_clk``  SS      27258      278.8     291.3      322.2     43.4       269.8, 312.8           258.8 to 325.4
+``core_clk``  TT      27258      206.7     216.4      242.2     35.5       200.8, 231.9           190.8 to 238.4
+``core_clk``  FF      27258      164.3     174.1      198.3     33.9       161.9, 186.3           152.1 to 188.9
+``cfg_clk``   SS      59         54.0      54.4       54.7      0.6        49.7, 59.1             none
 ``cfg_clk``   TT      59         39.6      40.0       40.2      0.6        36.7, 43.3             none
-``cfg_clk``   FF      59         31.8      32.2       32.4      0.7        29.7, 34.8             none
+``cfg_clk``   FF      59         31.9      32.2       32.4      0.6        29.7, 34.7             none
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
 
 .. generated-end clocks
+
+Release 1.1's registers see ``core_clk`` later than release 1.0's: the
+mean insertion delay is 291.3 ps at SS, 216.4 ps at TT and 174.1 ps at FF,
+against 267.5, 200.1 and 162.7 ps. Take the new figures, and the hand-off
+models of release 1.1, which carry them.
 
 Balance your clock tree to the mean, so that the chip's registers that talk
 to the block see each clock as late as the block's own registers do. The port
@@ -235,20 +245,21 @@ any cell:
 
 With these derates the one-instance top gives every port group within 0.8 ps
 of the flat analysis at SS, TT and FF (run record "Hand-off views", section
-"Read-back on the layout of 22:46"). Without them, the jet outputs read up
-to 22.7 ps and the register outputs up to 12.1 ps better than the netlist, at
-SS, for setup and for hold alike (same record, section "One-instance
-top"). The model leaves out the path exceptions inside the
+"Read-back on the layout of release 1.1"). Without them, on release 1.0's
+layout, the jet outputs read up to 22.7 ps and the register outputs up to
+12.1 ps better than the netlist, at SS, for setup and for hold alike (same
+record, section "One-instance top"); that run was not repeated on release
+1.1. The model leaves out the path exceptions inside the
 block that end on a register, which touch no port arc.
 
 The SDCs time the outputs against one register's clock pin
 (``-reference_pin``). OpenSTA, which sign-off uses, takes that pin's late
 arrival for the setup of an output and its early arrival for the hold. The
 flat output slacks of the SDCs are therefore optimistic against a chip-side
-clock at the mean with the same derates, by 39.5 ps for setup and 39.3 ps
-for hold on the jet outputs at SS, and by 9.8 ps on the register outputs.
-The run record "Hand-off views", section "Read-back on the layout of
-22:46", gives these figures for every corner.
+clock at the mean with the same derates, by 44.3 ps for setup and 43.9 ps
+for hold on the jet outputs at SS, and by 9.8 and 9.2 ps on the register
+outputs. The run record "Hand-off views", section "Read-back on the layout
+of release 1.1", gives these figures for every corner.
 Judge the outputs on the models with your own clock.
 
 Resets
@@ -333,8 +344,8 @@ Pads                  16 um, two M9 straps of the pad's rail under each
 Bumps over the block  26 per rail, none over the notch
 Feed points           4 um apart along every M9 strap of the rail under
                       a pad, 208 per rail
-Static drop           VDD 2.73% (19.1 mV), VSS 2.14% (15.0 mV) of 0.70 V,
-                      at 213 mW, TT, the workload (sign-off 5)
+Static drop           VDD 1.60% (11.2 mV), VSS 1.39% (9.75 mV) of 0.70 V,
+                      at 132.5 mW, TT, the workload (sign-off 8)
 Limit                 3% of the supply per rail
 ====================  ====================================================
 
@@ -379,6 +390,6 @@ budgets and timing models" describes.
 
 The SRAMs have only a typical timing and power view in the kit. Every figure
 that rests on them is an estimate: the setup and hold slack of paths through
-them, the clock arrival at their pins, the block's power (156 of the 213 mW)
-and the static drop. The hand-off SPEF is extracted by the same extractor
+them, the clock arrival at their pins, the block's power (75.7 of the
+132.5 mW) and the static drop. The hand-off SPEF is extracted by the same extractor
 and rules as sign-off, from the same DEF.

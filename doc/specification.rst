@@ -201,7 +201,8 @@ Clock             func            shift      Domain
 ================  ==============  =========  ===============================
 
 The core clock is 35 times the bunch-crossing rate. The configuration clock
-is asynchronous to it. Every SRAM runs both ports on the core clock. The
+is asynchronous to it. Every SRAM runs both ports on the core clock, each
+port's clock pin through a clock gate of its own from release 1.1. The
 18-lane build, which is not signed off, runs some of them on a pass clock, as
 its own section gives.
 
@@ -396,23 +397,30 @@ of sign-off 3 every channel strap stands more than 2 um from the pin edges of
 both macros.
 
 Each register file's Liberty view charges 1.345 pJ on each edge of each of its
-two clock pins, which is 7.55 mW at 1.403 GHz. With 0.13 mW of leakage and
-at most 0.04 mW on its other pins, a register file draws 7.7 mW at the
-workload (power report of sign-off 3).
+two clock pins, which is 7.55 mW at 1.403 GHz with both pins running every
+cycle. With 0.13 mW of leakage and at most 0.04 mW on its other pins, a
+register file drew 7.7 mW at the workload up to release 1.0 (power report of
+sign-off 3). From release 1.1 each clock pin is gated by its port's enable,
+so a file is charged only for the edges on which it reads or writes. On the
+workload the 18 files draw 57.7 mW of Liberty power in all, 3.2 mW each on
+average, against 138.5 mW at release 1.0, and the block draws 132.5 mW
+against 212.9 mW (sign-off 8 against the release 1.0 rebuild, run record
+"Release 1.1"). The 36 gates add 0.4 mW.
 
 The statement of work asks you to assume 1.0 mW per SRAM in the drop
 analysis. The sign-off configuration is stricter and adds 1.0 mW to the
-Liberty power of every SRAM instance, so the drop analysis draws 8.7 mW per
-SRAM, 156.5 mW for the 18 of them and 213.1 mW for the block. Of the block's
-figure, 18.0 mW is this addition and 195.1 mW is the Liberty power of the
-workload. The register files' current sets the straps over them. In the
-trials of the run record "Layout 6", M7 straps every 2.09 um over the files
-took the VDD drop from 5.82% to an estimated 3.08%, more than any later change
-to the core grid.
+Liberty power of every SRAM instance, so of the block's 132.5 mW, 18.0 mW is
+this addition and 114.5 mW is the Liberty power of the workload, and the
+files draw 75.7 mW with the addition (57% of the block). The register files'
+current set the straps over them. In the trials of the run record "Layout 6",
+M7 straps every 2.09 um over the files took the VDD drop from 5.82% to an
+estimated 3.08%, more than any later change to the core grid. The grid is
+that of release 1.0.
 
 The static drop limit is 3% per rail of the 0.7 V supply that the drop
-analysis uses, which is 21 mV. Sign-off 5 gave 2.73% (19.1 mV) on VDD and
-2.14% (15.0 mV) on VSS, so VDD keeps a margin of 0.27% of the supply.
+analysis uses, which is 21 mV. Sign-off 8 gave 1.60% (11.2 mV) on VDD and
+1.39% (9.75 mV) on VSS, margins of 1.40% and 1.61% of the supply. Release
+1.0 gave 2.73% and 2.14% (sign-off 5), with a margin of 0.27% on VDD.
 
 The chip's bumps stand on a 20 um grid centred on the die, with 16 um pads.
 Each rail's bumps are 40 um apart in x and in y, and the other rail's bumps

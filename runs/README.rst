@@ -263,15 +263,55 @@ before and after them, and the load that every timed run saw.
      - not read
      - not read
      - ``release-1.1-work.rst``
+   * - Release 1.1 layout 17:09, 22 December
+     - finish; ``signoff run --only power,ir,clocks,electrical,slack`` all
+       pass; 197 pins away from release 1.0's
+     - +19.2, sign-off
+     - 0
+     - +6.5, sign-off
+     - not read
+     - 0
+     - 19,442 cells
+     - ``release-1.1.rst``
+   * - Sign-off 7 layout 17:36, 22 December
+     - ``make signoff``: SIGNOFF OPEN, mutants open; same DEF as 17:09
+     - +19.2, sign-off
+     - 0
+     - +6.5, sign-off
+     - not read
+     - 0
+     - 19,442 cells
+     - ``release-1.1.rst``
+   * - Release 1.1 layout 18:18, 22 December
+     - finish, pins from ``flow/pins.tsv``; clock report, picture,
+       integration tables, ``make handoff-check``
+     - +14.4, flow
+     - 0
+     - +6.25, flow
+     - not read
+     - 0
+     - 19,366 cells
+     - ``release-1.1.rst``
+   * - Sign-off 8 layout 18:32, 22 December
+     - ``make signoff``: SIGNOFF OPEN, mutants open; same DEF as 18:18;
+       then the release run
+     - +17.92, sign-off
+     - 0
+     - +8.70, sign-off
+     - not read
+     - 0
+     - 19,366 cells
+     - ``release-1.1.rst``
 
 Picture
 -------
 
-``layout.png`` is the layout of 22:46, drawn by ``make picture``
-from its ``build/finish/gambrel_jf.def`` on 21 December 2026. The standard
+``layout.png`` is the layout of 18:18 on 22 December 2026, whose DEF equals
+that of sign-off 8's layout of 18:32 (sha256 ``432d09f82b01``), drawn by
+``make picture``. The standard
 cells are coloured by unit, the SRAMs by role and the ports by group, with
 the supply grid and the signal wires left out; the legend is in the picture.
-77,100 of the 105,739 logic cells carry no hierarchical name and took their
-unit from the cells that they drive or touch, and 17 have none, against a
-limit of 1%. Each pixel shows the unit with most cell area around it, so
+77,227 of the 105,885 logic cells carry no hierarchical name (75,320 named
+``_N_`` and 1,907 ``remapN``) and took their unit from the cells that they
+drive or touch, and 10 have none (0.01%), against a limit of 1%. Each pixel shows the unit with most cell area around it, so
 buffers scattered among a unit's cells seldom show.

@@ -1,6 +1,62 @@
 Hand-off views
 ==============
 
+Read-back on the layout of release 1.1
+--------------------------------------
+
+On 22 December 2026, from 19:34 to 19:43, ``make handoff-check`` read back
+the views of the layout of 18:18 (finished DEF sha256 ``432d09f82b01``, equal
+to that of sign-off 8's layout of 18:32) with the files of commit fee4ac8, in
+a clone of its own, and ended::
+
+    handoff_check: PASS, every view read back
+
+The layout check passed. The timing read-back compared OpenSTA on the
+hand-off netlist, SPEF and SDCs with sign-off 8 (``runs/signoff-8-slack.txt``,
+written by ``scripts/signoff_slack.tcl`` from that run's report), within its
+2 ps tolerance:
+
+=====  ======  ===============  ================  ==============  ===============
+Mode   Corner  Setup, sign-off  Setup, read-back  Hold, sign-off  Hold, read-back
+=====  ======  ===============  ================  ==============  ===============
+func   SS      +17.92           +17.92 (+0.00)    +23.54          +23.54 (+0.00)
+func   TT      +189.34          +188.69 (-0.65)   +15.22          +15.22 (-0.00)
+func   FF      +242.11          +241.06 (-1.05)   +8.70           +8.70 (-0.00)
+shift  SS      +2347.70         +2347.71 (+0.01)  +23.54          +23.54 (+0.00)
+shift  TT      +2460.20         +2460.33 (+0.13)  +15.22          +15.22 (-0.00)
+shift  FF      +2522.00         +2522.15 (+0.15)  +8.70           +8.70 (-0.00)
+=====  ======  ===============  ================  ==============  ===============
+
+Times are in ps. The model check read the one-instance top with the chip's
+5% delay derates (section "Derates at the top" below); the columns "at mean"
+use a chip-side clock at the block's mean insertion delay and are not judged:
+
+======  ================  ========  ==================  ========  ========  ==================  ========
+Corner  Interface         Setup     Setup top           Setup     Hold      Hold top            Hold
+                          flat      (apart)             at mean   flat      (apart)             at mean
+======  ================  ========  ==================  ========  ========  ==================  ========
+SS      tower inputs      +101.71   +101.77 (+0.06)     +102.66   +40.95    +40.76 (-0.19)      +41.37
+SS      jet outputs       +145.76   +145.31 (-0.45)     +101.42   +105.73   +105.43 (-0.30)     +61.82
+SS      register inputs   +4847.71  +4847.55 (-0.17)    +4847.57  +35.40    +34.63 (-0.77)      +34.57
+SS      register outputs  +5002.02  +5001.60 (-0.42)    +4992.18  +135.55   +135.68 (+0.12)     +126.33
+TT      tower inputs      +199.22   +199.35 (+0.13)     +198.91   +28.85    +28.69 (-0.17)      +29.98
+TT      jet outputs       +208.34   +208.09 (-0.25)     +177.44   +72.23    +72.17 (-0.06)      +39.78
+TT      register inputs   +4960.33  +4959.94 (-0.39)    +4959.81  +17.99    +17.35 (-0.64)      +17.40
+TT      register outputs  +5072.44  +5072.07 (-0.36)    +5065.60  +88.06    +88.19 (+0.13)      +81.55
+FF      tower inputs      +254.67   +254.81 (+0.14)     +253.95   +13.59    +13.47 (-0.12)      +15.03
+FF      jet outputs       +244.82   +244.63 (-0.19)     +221.09   +51.82    +51.66 (-0.15)      +25.70
+FF      register inputs   +5022.15  +5022.06 (-0.09)    +5021.94  +10.95    +10.65 (-0.30)      +10.78
+FF      register outputs  +5111.39  +5111.19 (-0.21)    +5106.31  +60.56    +60.66 (+0.10)      +55.53
+======  ================  ========  ==================  ========  ========  ==================  ========
+
+Every port group of the top lies within 0.77 ps of the flat analysis. Against
+a chip-side clock at the mean, the flat jet output slacks are optimistic by
+44.3 ps for setup and 43.9 ps for hold at SS (release 1.0: 39.5 and 39.3 ps),
+30.9 and 32.5 ps at TT, and 23.7 and 26.1 ps at FF; the register outputs by
+9.8 and 9.2 ps at SS. ``scripts/handoff_tables.py`` wrote both tables from the output of ``make
+handoff-check``.
+
+
 Read-back on the layout of 22:46
 --------------------------------
 

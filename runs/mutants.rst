@@ -76,3 +76,41 @@ Weakness
 
 The check passes at the bar, 26 of 30, so a different draw with one more
 unobservable mutant would fail it.
+
+Release 1.1
+-----------
+
+On the RTL of release 1.1, which adds a clock gate to each register file
+clock pin, the same check drew 25 of 30 caught over all modules and 19 of 20
+in control logic (``signoff run --only lock,design,bench,mutants -j 3``, 22
+December, commit 66f764d; the CI run of that commit and sign-off 8 gave the
+same). The draw follows each expression's text. The new module
+``macro_clock_gate`` in ``rtl/clock_gate.v`` brought a mutant of its own into
+the draw as number 17, the later numbers moved up by one, so that release
+1.0's survivors 19, 28 and 29 are now 20, 29 and 30, and one mutant that
+release 1.0's bench caught is no longer drawn. The new mutant survives:
+
+``clock_gate.v`` line 31, the test pin of a line buffer's read gate stuck at
+1. The gate then passes every edge to the file's read clock pin. The file
+reads only when its registered read enable is 1, and the wrapper's read data
+register takes the file's output, which the file holds between enabled
+reads, so no output of the block changes. The check's rules set aside a
+survivor that shows only when a clock gate's test pin rises while
+``[[inserted]]`` holds that input at 0, as it holds ``scan_en``, but its
+set-aside analysis asserted its miter in the first frame and kept the
+mutant. No bench of the design's top can see a file clock pin.
+
+``make regfile-gate`` stands in for this mutant. It runs two wrappers on the
+same random traffic, one with the gates' test pin at 0 and one at 1, over
+20,000 cycles with each port busy on about one cycle in three. The read data
+must agree on every cycle, a working gate must pass an edge on exactly the
+enabled cycles, and the open gates must pass edges on idle cycles. It
+passes, and ``make regfile-gate-fault``, which swaps in a file model that
+reads on every edge, shows the bench failing on 13,244 mismatching cycles.
+
+The other four survivors and the control survivor are release 1.0's, as
+above. The check stays open in ``tb/pending`` with a reason that starts with
+'tool:'. ``make signoff`` then ends SIGNOFF OPEN, and the release run, which
+allows nothing open, fails on it. The locked bench lacks any view of the
+file clock pins, so no better test of the design's top can catch the
+mutant.

@@ -1,9 +1,10 @@
 Release 1.1 work: clock gates on the register files' ports
 ==========================================================
 
-Status: not signed off. Neither ``make signoff`` nor the release run has run
-on a release 1.1 layout. Release 1.0 (commit b083300) stays the signed-off
-release.
+This record gives the runs before sign-off 7 and keeps its figures as they
+were read then. The record "Release 1.1" gives sign-off 7, sign-off 8, the
+release run and the comparison with release 1.0; the layouts below had the
+pins that release 1.1's netlist gave the pin placer, not release 1.0's.
 
 What changed
 ------------
