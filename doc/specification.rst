@@ -339,9 +339,13 @@ ratio from 1.25 to 1.242.
 
 These figures are frozen. The floorplan gives the die, the notch and the
 core as fixed numbers, so a new netlist or an ECO changes only the
-utilization, which the floorplan prints, and never moves the outline, the
-pins or the bump feed points. The floorplan check fails on any other
-outline, and the sign-off limits hold the bounding box to 47,977 um2.
+utilization, which the floorplan prints, and never moves the outline or the
+bump feed points. Every pin is placed from ``flow/pins.tsv``, the pin boxes
+of release 1.0's floorplan: up to release 1.0 the pins off the notch were
+ordered by the netlist's connections, and release 1.1's netlist would have
+moved 197 of them. The floorplan check fails on any other outline and on
+any pin away from its row, and the sign-off limits hold the bounding box to
+47,977 um2.
 
 The lane network sits at the centre in two rows of lane groups, g0 g1 g2
 over g5 g4 g3, so that every neighbour pair, the seam between g5 and g0
