@@ -114,3 +114,14 @@ above. The check stays open in ``tb/pending`` with a reason that starts with
 allows nothing open, fails on it. The locked bench lacks any view of the
 file clock pins, so no better test of the design's top can catch the
 mutant.
+
+The 'tool:' row was tried again on 22 December from 20:26 to 20:33, on
+commit b3465a9, after the machine's sign-off command had been installed anew
+at the same version 1.6d (``signoff run signoff/gambrel_jf.toml --only
+lock,design,bench,coverage,mutants -j 8``, excerpt in
+``runs/mutants-retry.txt``). It drew the same 30 and 20 mutants with the same
+verdicts: 25 of 30 and 19 of 20, survivors 1, 17, 20, 29 and 30 and control
+survivor 109. The set-aside analysis of survivor 17 again reduced its miter
+to a network without registers and found it asserted in frame 0, as it did
+for release 1.0's survivor 20, the inverted clock pin of a clock gate. The
+row stays open.

@@ -82,6 +82,14 @@ of its own, on 22 December 2026.
      - 19:33 to 20:13
      - SIGNOFF FAIL, 28 passed, the record check among them (17 of 17
        items); failed: mutants, whose pending row a release does not take
+   * - Mutant check again
+     - b3465a9
+     - ``signoff run signoff/gambrel_jf.toml --only
+       lock,design,bench,coverage,mutants -j 8 --out build/signoff/mut-retry``,
+       after the sign-off command was installed anew at version 1.6d
+     - 20:26 to 20:33
+     - SIGNOFF PARTIAL, 4 passed, mutants open at the same 25 of 30 and 19
+       of 20 with the same survivors (``runs/mutants-retry.txt``)
 
 Commit fee4ac8 differs from ec1dcbc in ``runs/signoff.csv``, the sign-off 8
 records and the hand-off check's reference file only. The layout of 18:32
@@ -217,7 +225,8 @@ Estimated or unchecked
   fast corner.
 - The mutant check is open at 25 of 30. Its new survivor holds a file clock
   gate's test pin at 1 and changes only the file's clock pin on idle cycles;
-  ``make regfile-gate`` stands in for it (record "Mutants").
+  ``make regfile-gate`` stands in for it (record "Mutants"). Tried again at
+  20:26 with the same result.
 - The DRC deck ran on the windows that the sign-off command draws; asap7 has
   no LVS deck, and the files are black boxes taken as their LEF pins.
 - Equivalence holds ``scan_en`` at 0, leaves the scan outputs out, and is
