@@ -8,6 +8,17 @@ aim of 30 minutes. It now runs them in three lanes side by side and took
 16 minutes 12 seconds from an empty build folder at 21:39 on 21 December
 2026, on the flow of layout 20:59.
 
+Release 1.1 run
+---------------
+
+``env HOME=$(mktemp -d) .ci/run`` in a clean clone of commit b3465a9 took
+661 s and exited 0, ending at 20:52 on 22 December 2026: all eleven parts
+passed, the two register file clock gate parts among them (excerpt in
+``runs/ci-release-1.1.txt``). The sign-off part
+(lock to mutants) ended SIGNOFF PARTIAL with the mutant check open on the
+'tool:' row of ``tb/pending``, which exits 0, and was the longest lane at
+661 s. No other run shared the machine.
+
 Where the time went
 -------------------
 
