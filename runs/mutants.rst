@@ -125,3 +125,10 @@ survivor 109. The set-aside analysis of survivor 17 again reduced its miter
 to a network without registers and found it asserted in frame 0, as it did
 for release 1.0's survivor 20, the inverted clock pin of a clock gate. The
 row stays open.
+
+It was tried a third time on 22 December from 21:12 to 21:18, on commit
+5a83101 and the same install (``--out build/signoff/mut-retry2``, second
+excerpt in ``runs/mutants-retry.txt``). Every mutant's verdict in
+``mutants.csv`` equals the first retry's, only the bench run that caught a
+mutant differing, and the set-aside analysis of survivor 17 again asserted its
+miter in frame 0. The row stays open.

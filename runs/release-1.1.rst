@@ -90,6 +90,13 @@ of its own, on 22 December 2026.
      - 20:26 to 20:33
      - SIGNOFF PARTIAL, 4 passed, mutants open at the same 25 of 30 and 19
        of 20 with the same survivors (``runs/mutants-retry.txt``)
+   * - Mutant check a third time
+     - 5a83101
+     - the same command with ``--out build/signoff/mut-retry2``, on the same
+       install
+     - 21:12 to 21:18
+     - SIGNOFF PARTIAL, 4 passed, mutants open at 25 of 30 and 19 of 20,
+       each verdict as before (``runs/mutants-retry.txt``)
 
 Commit fee4ac8 differs from ec1dcbc in ``runs/signoff.csv``, the sign-off 8
 records and the hand-off check's reference file only. The layout of 18:32
