@@ -36,7 +36,7 @@ endef
 # Stages
 $(eval $(call pnr_stage,floorplan,2_floorplan,flow/settings.tcl flow/floorplan.tcl flow/pins.tsv $(FLOW_NETLIST)))
 $(eval $(call pnr_stage,power_grid,3_power_grid,flow/settings.tcl flow/power_grid.tcl $(BUILD)/floorplan/2_floorplan.odb))
-$(eval $(call pnr_stage,place,4_place,flow/settings.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl constraints/func.sdc $(BUILD)/power_grid/3_power_grid.odb))
+$(eval $(call pnr_stage,place,4_place,flow/settings.tcl flow/place.tcl flow/scan_swap.tcl flow/spares.tcl flow/scan_stitch.tcl constraints/func.sdc $(BUILD)/power_grid/3_power_grid.odb))
 $(eval $(call pnr_stage,cts,5_cts,flow/settings.tcl flow/cts.tcl tools/cts_hook.tcl constraints/func.sdc $(BUILD)/place/4_place.odb))
 $(eval $(call pnr_stage,route,6_route,flow/settings.tcl flow/route.tcl constraints/func.sdc $(BUILD)/cts/5_cts.odb))
 $(eval $(call pnr_stage,eco,7_eco,flow/settings.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/route/6_route.odb))
@@ -84,11 +84,11 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_PARASITICS) flow/settings.tcl flow/handof
 	@grep "^handoff:" $(HANDOFF_DIR)/timing_$*.log
 
 # Flow gate
-# The gate reads the final layout and the ECO stage's DRC report, which is final because the ECO
-# stage reroutes every net that the routing stage left in a violation, and fails on any miss that
-# signoff/pending does not list.
+# The gate reads the final layout, the ECO stage's DRC report and the finish stage's report on the
+# rows filled with decap, and fails on any miss that signoff/pending does not list. The ECO stage
+# reroutes every net that the routing stage left in a violation, so its report is final for the wires.
 CHECK_FLOW_LAYOUT ?= $(BUILD)/finish/$(TOP).odb
-CHECK_FLOW_REPORTS ?= $(BUILD)/eco/eco_drc.rpt
+CHECK_FLOW_REPORTS ?= $(BUILD)/eco/eco_drc.rpt $(BUILD)/finish/finish_drc.rpt
 
 .PHONY: check-flow
 check-flow: export PNR_HOOK = tools/extraction_hook.tcl
