@@ -11,15 +11,95 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_layer_resistance
 
-# Fill the rows
-# Each threshold voltage has its own implant layer, so every flavor's fillers are offered.
-# Decap cells are left out, because after routing they can break spacing to the wires.
+# Fill the rows with decap and filler
+# Decap goes in only now, after the last repair, because decap placed earlier would take the sites
+# that the route stage's hold repair and the ECO stage legalize into. The widest cells are taken
+# first, so plain filler is left only for gaps narrower than the four sites of DECAPx1. Each
+# threshold voltage has its own implant layer, so every flavor is offered.
+set decaps {}
+foreach size {10 6 4 2 1} {
+  foreach flavor {R L SL} {
+    lappend decaps DECAPx${size}_ASAP7_75t_$flavor
+  }
+}
 set fillers {}
 foreach flavor {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
+filler_placement [concat $decaps $fillers]
+global_connect
+
+# Read the boxes and sources of a router DRC report
+proc read_violations {report_file} {
+  set violations {}
+  set source [open $report_file]
+  foreach line [split [read $source] \n] {
+    if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
+      lappend violations [dict create type [string trim $type] sources {} box {}]
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set last [lindex $violations end]
+      dict set last sources [string trim $sources]
+      lset violations end $last
+    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+      set last [lindex $violations end]
+      dict set last box [list $x1 $y1 $x2 $y2]
+      lset violations end $last
+    } elseif {[string trim $line] ne ""} {
+      close $source
+      error "finish: unread line in $report_file: '$line'"
+    }
+  }
+  close $source
+  return $violations
+}
+
+# Check the filled design
+# The decap cells' M1 shapes were not there when the wires beside them were routed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set decap_masters {}
+foreach name $decaps {
+  lappend decap_masters [[ord::get_db] findMaster $name]
+}
+file delete -force $stage_dir/fill_drc.rpt $stage_dir/finish_drc.rpt
+drt::check_drc -output_file $stage_dir/fill_drc.rpt
+set violations [read_violations $stage_dir/fill_drc.rpt]
+puts "finish: [llength $violations] router DRC violations with decap in"
+
+# Swap every decap that a violation touches for plain filler
+# A decap touches a violation when its outline meets the violation's box or the report names it.
+set swapped {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ni $decap_masters} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach violation $violations {
+    set touched [expr {[string first "inst:[$inst getName]" [dict get $violation sources]] >= 0}]
+    if {[llength [dict get $violation box]] == 4} {
+      lassign [dict get $violation box] x1 y1 x2 y2
+      if {[$box xMin] <= round($x2 * $dbu) && [$box xMax] >= round($x1 * $dbu)
+          && [$box yMin] <= round($y2 * $dbu) && [$box yMax] >= round($y1 * $dbu)} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      lappend swapped $inst
+      break
+    }
+  }
+}
+foreach inst $swapped {
+  odb::dbInst_destroy $inst
+}
 filler_placement $fillers
 global_connect
+puts "finish: [llength $swapped] decap cells swapped for filler"
+
+# Check again
+# This report is written before the database, so the flow's own check reads it as final.
+drt::check_drc -output_file $stage_dir/finish_drc.rpt
+puts "finish: [llength [read_violations $stage_dir/finish_drc.rpt]] router DRC violations after the swap"
 check_placement -verbose
 
 # Check antennas
@@ -28,7 +108,7 @@ check_antennas -report_file $stage_dir/antenna.rpt
 # Write the final design
 write_db $stage_dir/$top.odb
 write_def $stage_dir/$top.def
-write_verilog -remove_cells $fillers $stage_dir/$top.v
+write_verilog -remove_cells [concat $decaps $fillers] $stage_dir/$top.v
 
 # Count cells by threshold voltage
 set block [ord::get_db_block]

@@ -481,6 +481,150 @@ puts "floorplan: $placed_from_table pins placed from $pin_table, $equal_by_rule 
 # Every row piece begins and ends with a tap, so that the short rows in the macro channels are tapped too.
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 -halo_width_x 1.08 -halo_width_y 0.54
 
+# Collect the row pieces and what stands on them
+# A piece is keyed by its bottom edge. Rows are cut around the macros, so one key can hold several pieces.
+set row_pieces [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_pieces [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set occupied [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+        set box [$inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+# Find the row piece that holds a span free of other cells
+proc free_piece {y left right} {
+    if {![dict exists $::row_pieces $y]} {
+        return ""
+    }
+    foreach piece [dict get $::row_pieces $y] {
+        lassign $piece piece_left piece_right orient
+        if {$left < $piece_left || $right > $piece_right} {
+            continue
+        }
+        if {[dict exists $::occupied $y]} {
+            foreach span [dict get $::occupied $y] {
+                if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+                    return ""
+                }
+            }
+        }
+        return $piece
+    }
+    return ""
+}
+
+# Place one fixed decap cell
+proc place_decap {name x y orient} {
+    set inst [odb::dbInst_create $::block $::decap_master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend ::occupied $y [list $x [expr {$x + $::decap_width}]]
+}
+
+# Place a decap cell beside every tap
+# Decap placed before the router sees its M1 shapes, so no wire is routed within spacing of it.
+# Together with the cells of the next step it puts decap in every 20 um tile before placement,
+# because the finish stage's decap goes only into gaps of four sites or more.
+set decap_master [$db findMaster DECAPx1_ASAP7_75t_R]
+set decap_width [$decap_master getWidth]
+set decap_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell} {
+        continue
+    }
+    set box [$inst getBBox]
+    set y [$box yMin]
+    foreach x [list [$box xMax] [expr {[$box xMin] - $decap_width}]] {
+        set piece [free_piece $y $x [expr {$x + $decap_width}]]
+        if {$piece ne ""} {
+            place_decap decap_tap_$decap_count $x $y [lindex $piece 2]
+            incr decap_count
+            break
+        }
+    }
+}
+puts "floorplan: $decap_count decap cells beside [dict size $occupied] rows of taps"
+
+# Place a decap cell in each 20 um tile that has rows and no decap yet
+# The tiles count from the core's lower-left corner. A cell belongs to the tile that holds its centre,
+# and the cell nearest the tile's centre is taken.
+set tile [expr {round(20.0 * $dbu)}]
+set core_box [$block getCoreArea]
+set core_left [$core_box xMin]
+set core_bottom [$core_box yMin]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set decap_in_tile [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $decap_master} {
+        set box [$inst getBBox]
+        dict set decap_in_tile [expr {(([$box xMin] + [$box xMax]) / 2 - $core_left) / $tile}],[expr {(([$box yMin] + [$box yMax]) / 2 - $core_bottom) / $tile}] 1
+    }
+}
+set tile_decaps 0
+set tiles_without_room {}
+for {set tile_x 0} {$core_left + $tile_x * $tile < [$core_box xMax]} {incr tile_x} {
+    for {set tile_y 0} {$core_bottom + $tile_y * $tile < [$core_box yMax]} {incr tile_y} {
+        if {[dict exists $decap_in_tile $tile_x,$tile_y]} {
+            continue
+        }
+        set left [expr {$core_left + $tile_x * $tile}]
+        set bottom [expr {$core_bottom + $tile_y * $tile}]
+        set centre_x [expr {$left + $tile / 2}]
+        set centre_y [expr {$bottom + $tile / 2}]
+        set best ""
+        set best_distance ""
+        dict for {y pieces} $row_pieces {
+            if {$y + $row_height / 2 < $bottom || $y + $row_height / 2 >= $bottom + $tile} {
+                continue
+            }
+            foreach piece $pieces {
+                lassign $piece piece_left piece_right orient
+                set first [expr {max($piece_left, $left - $decap_width / 2)}]
+                set first [expr {$piece_left + (($first - $piece_left + $site_width - 1) / $site_width) * $site_width}]
+                for {set x $first} {$x + $decap_width <= $piece_right && $x + $decap_width / 2 < $left + $tile} {incr x $site_width} {
+                    if {$x + $decap_width / 2 < $left} {
+                        continue
+                    }
+                    if {[free_piece $y $x [expr {$x + $decap_width}]] eq ""} {
+                        continue
+                    }
+                    set distance [expr {abs($x + $decap_width / 2 - $centre_x) + abs($y + $row_height / 2 - $centre_y)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best [list $x $y $orient]
+                        set best_distance $distance
+                    }
+                }
+            }
+        }
+        if {$best ne ""} {
+            place_decap decap_tile_$tile_decaps {*}$best
+            incr tile_decaps
+        } else {
+            set has_rows 0
+            dict for {y pieces} $row_pieces {
+                if {$y >= $bottom && $y + $row_height <= $bottom + $tile} {
+                    foreach piece $pieces {
+                        if {min([lindex $piece 1], $left + $tile) - max([lindex $piece 0], $left) >= $decap_width} {
+                            set has_rows 1
+                        }
+                    }
+                }
+            }
+            if {$has_rows} {
+                lappend tiles_without_room "$tile_x,$tile_y"
+            }
+        }
+    }
+}
+puts "floorplan: $tile_decaps decap cells in tiles without a tap, [llength $tiles_without_room] tiles with rows left without room: $tiles_without_room"
+
 # Save the floorplan
 file mkdir $build_dir/floorplan
 write_db $build_dir/floorplan/2_floorplan.odb

@@ -13,6 +13,10 @@ set_layer_resistance
 # The swap rebuilds every flop, so the constraints are read after it. Exceptions read
 # before would be dropped with the instances they name.
 source flow/scan_swap.tcl
+
+# Place the spare cells
+# The spare flops stand before the chains are stitched, so they join the chains and the block stays full scan.
+source flow/spares.tcl
 read_sdc constraints/func.sdc
 
 # Leave scan_en free in the flow
