@@ -29,10 +29,12 @@ help:
 	@echo "make layout           floorplan, power grid, placement, clock tree, routing, ECO and finish"
 	@echo "make handoff          GDS, LEF, Liberty, netlists, SPEF and SDC in $(BUILD)/handoff"
 	@echo "make handoff-check    read every hand-off view back as a chip team would"
+	@echo "make handoff-update   copy the abstract and timing models into handoff/ for a release"
 	@echo "make clock-report     clock insertion delay and skew at each corner"
 	@echo "make integration-tables  pin and clock tables of the integration notes"
 	@echo "make check-flow       the flow's own stop conditions on the finished layout"
 	@echo "make check-floorplan  outline, pins, macros, layers and scan chains of the finished layout"
+	@echo "make decap-report     decap count, area and share of the finished layout by unit region and 20 um tile"
 	@echo "make check-straps     an M5 strap of each rail in every raw store channel of the finished layout"
 	@echo "make chip-route       route every port of the hand-off abstract from outside the block"
 	@echo "make picture          picture of the finished layout, cells coloured by unit, in $(BUILD)/picture"
@@ -178,6 +180,27 @@ $(HANDOFF_CHECK_DIR)/model_%.passed: $(HANDOFF_CHECK_DIR)/timing_func_%.tsv $(HA
 	    tests/handoff/top.sdc $(HANDOFF_DIR)/clock_$*.tsv $< $(HANDOFF_CHECK_TOLERANCE) $(HANDOFF_CHECK_LIBERTY) 2>&1 \
 	    | tee $(HANDOFF_CHECK_DIR)/model_$*.log | grep --line-buffered "^handoff_check:"
 	@touch $@
+
+# Committed hand-off views
+# handoff/ keeps the abstract and the three timing models of the released layout, as make handoff
+# wrote them, and sign-off compares them with the views rebuilt from the layout that it judges.
+HANDOFF_COMMITTED := $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib)
+
+.PHONY: handoff-update
+handoff-update: handoff
+	@mkdir -p handoff
+	@for view in $(HANDOFF_COMMITTED); do cp $(HANDOFF_DIR)/$$view handoff/$$view; echo "handoff-update: handoff/$$view"; done
+
+# Decap count, area and share of the finished layout, by block, unit region and 20 um tile
+DECAP_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+                $(foreach flavor,R L SL,asap7sc7p5t_28_$(flavor)_1x_220121a.lef) fakeregfile_128x64.lef)
+
+.PHONY: decap-report
+decap-report: $(BUILD)/finish/$(TOP).def
+	@mkdir -p $(BUILD)/decap
+	@echo "decap-report: log in $(BUILD)/decap/decap_report.log"
+	@set -o pipefail; $(PYTHON_EXE) scripts/decap_report.py $< $(DECAP_LEFS) --tiles $(BUILD)/decap/tiles.tsv 2>&1 \
+	    | tee $(BUILD)/decap/decap_report.log | grep --line-buffered "^decap_report:"
 
 # Pin and clock tables of the integration notes, from the finished layout
 integration-tables: $(BUILD)/finish/$(TOP).def $(BUILD)/place/scan_chains.txt $(CLOCK_REPORTS)

@@ -50,6 +50,7 @@ sections = []
 boxes = {}
 macros = []
 pins = []
+marks = []
 with open(drawing) as lines:
     for line in lines:
         words = line.split()
@@ -74,6 +75,8 @@ with open(drawing) as lines:
             macros.append((words[1], words[2], [float(word) for word in words[3:7]]))
         elif kind == "pin":
             pins.append((words[1], [float(word) for word in words[2:6]]))
+        elif kind == "mark":
+            marks.append((words[1], [float(word) for word in words[2:6]]))
 if not outline or not styles:
     fail(f"{drawing} has no outline or no styles")
 
@@ -169,6 +172,14 @@ top.shapes(layer("outline")).insert(die)
 for key, label, (x0, y0, x1, y1) in macros:
     rectangle(key, x0, y0, x1, y1)
     text(label, (x0 + x1) / 2, (y0 + y1) / 2, text_height * 1.2, "macro_text", centre=True)
+
+# Spare groups
+# A group is a few microns wide and one row high, so it is drawn as a square of at least 2.5 um
+# around its cells to stay visible at the picture's scale.
+for key, (x0, y0, x1, y1) in marks:
+    half_side = max(1.25, (x1 - x0) / 2, (y1 - y0) / 2)
+    centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+    rectangle(key, centre_x - half_side, centre_y - half_side, centre_x + half_side, centre_y + half_side)
 
 # Ports
 # Each mark stands outside the edge that its port sits on.

@@ -48,6 +48,8 @@ set units {
 set neutral {
     clock    #505050 {clock tree buffers}
     repair   #9a9a9a {repair and port buffers}
+    spare    #000000 {spare cells and their ties}
+    decap    #aaffc3 {decap cells}
     fill     #e4e4e4 {fill, tap and end cells}
 }
 set unit_keys {}
@@ -131,11 +133,12 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Sort the instances
-# Fill, tap and end cells are told by their master's class, SRAMs by being blocks, the rest by name.
+# Decap is told by its master's name, fill, tap and end cells by their class, SRAMs by being blocks, the rest by name.
 # Antenna diodes, which the router may add, count with the repair buffers.
 set macros {}
 set cell_ids {}
 set fill_count 0
+set decap_boxes {}
 array set prefix_count {}
 array set prefix_unit {}
 foreach inst [$block getInsts] {
@@ -143,6 +146,10 @@ foreach inst [$block getInsts] {
     set type [$master getType]
     if {[$master isBlock]} {
         lappend macros $inst
+        continue
+    }
+    if {[string match DECAP* [$master getName]]} {
+        lappend decap_boxes [$inst getBBox]
         continue
     }
     if {$type in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_TIEHIGH_FILL} || [$master isFiller]} {
@@ -154,6 +161,9 @@ foreach inst [$block getInsts] {
     set key [name_unit $name]
     if {$type eq "CORE_ANTENNACELL"} {
         set key repair
+    }
+    if {[string match spare_* $name]} {
+        set key spare
     }
     set class($id) $key
     set inst_of($id) $inst
@@ -280,6 +290,7 @@ foreach key [concat $unit_keys $neutral_keys] {
     set count($key,wiring) 0
 }
 set count(fill,name) $fill_count
+set count(decap,name) [llength $decap_boxes]
 foreach id $cell_ids {
     set key $class($id)
     if {$key in $neutral_keys} {
@@ -367,6 +378,26 @@ foreach {key colour label pattern} $port_groups {
 }
 foreach row [$block getRows] {
     puts $out "box fill [box_text [$row getBBox]]"
+}
+foreach box $decap_boxes {
+    puts $out "box decap [box_text $box]"
+}
+set spare_groups [dict create]
+foreach id $cell_ids {
+    set box [$inst_of($id) getBBox]
+    if {[regexp {^(spare_g\d+)_} [$inst_of($id) getName] -> group]} {
+        if {[dict exists $spare_groups $group]} {
+            lassign [dict get $spare_groups $group] x0 y0 x1 y1
+            dict set spare_groups $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                              [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            dict set spare_groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+dict for {group corners} $spare_groups {
+    lassign $corners x0 y0 x1 y1
+    puts $out [format "mark spare %.3f %.3f %.3f %.3f" [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
 }
 foreach id $cell_ids {
     if {[info exists draw($id)]} {

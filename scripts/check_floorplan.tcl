@@ -612,6 +612,105 @@ if {!$check_scan} {
         "[dict size $on_chain] flops on $chain_count chains, [llength $chain_faults] faults [lrange $chain_faults 0 4]"
 }
 
+# Check the spare cells
+# Every group holds at least the kinds below in RVT or LVT, its gate inputs and flop data on its own tie
+# cell and its gate outputs open. Each group's nearest neighbour stands at most 35 um away along x and y,
+# and the groups hold 0.4% to 0.6% of the placed cells. The DEF carries no dont_touch, so the cells
+# are held to these masters and wires instead.
+set spare_minimum {NAND2 2 NOR2 2 INV 2 BUF 1 AOI22 1 OAI22 1 XOR2 1 SDFH 1}
+set spare_pitch_max 35.0
+set spare_groups [dict create]
+foreach inst $cells {
+    if {[regexp {^spare_g(\d+)_} [$inst getName] -> group]} {
+        dict lappend spare_groups $group $inst
+    }
+}
+set spare_faults {}
+set spare_count 0
+set group_centres {}
+dict for {group members} $spare_groups {
+    set kinds [dict create]
+    set tie_net ""
+    set x0 ""
+    foreach inst $members {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^([A-Z]+[0-9]*)[a-z0-9]*_ASAP7_75t_([A-Z]+)$} $master -> kind flavor] || $flavor ni {R L}} {
+            lappend spare_faults "$master in group $group"
+            continue
+        }
+        if {$kind eq "TIELO"} {
+            set tie_net [[$inst findITerm L] getNet]
+        } else {
+            dict incr kinds $kind
+            incr spare_count
+        }
+        set box [$inst getBBox]
+        if {$x0 eq ""} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        }
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    foreach {kind count} $spare_minimum {
+        if {![dict exists $kinds $kind] || [dict get $kinds $kind] < $count} {
+            lappend spare_faults "group $group has fewer than $count $kind"
+        }
+    }
+    if {$tie_net eq "" || $tie_net eq "NULL"} {
+        lappend spare_faults "group $group has no tie cell"
+        continue
+    }
+    foreach inst $members {
+        set master [[$inst getMaster] getName]
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[string match SDFH* $master]} {
+                if {$pin eq "D" && $net ne $tie_net} {
+                    lappend spare_faults "[$inst getName] D is not on its group's tie"
+                }
+            } elseif {![string match TIELO* $master]} {
+                if {[$iterm isInputSignal] && $net ne $tie_net} {
+                    lappend spare_faults "[$inst getName] $pin is not on its group's tie"
+                } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+                    lappend spare_faults "[$inst getName] $pin drives a net"
+                }
+            }
+        }
+    }
+    lappend group_centres [list $group [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]]
+}
+set pitch_worst 0.0
+foreach first $group_centres {
+    set nearest ""
+    foreach second $group_centres {
+        if {[lindex $first 0] ne [lindex $second 0]} {
+            set distance [expr {max(abs([lindex $first 1] - [lindex $second 1]), abs([lindex $first 2] - [lindex $second 2]))}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+    }
+    if {$nearest eq "" || $nearest > $spare_pitch_max} {
+        lappend spare_faults "group [lindex $first 0] has no group within $spare_pitch_max um"
+    }
+    if {$nearest ne ""} {
+        set pitch_worst [expr {max($pitch_worst, $nearest)}]
+    }
+}
+set spare_share [expr {[llength $cells] > 0 ? 100.0 * $spare_count / [llength $cells] : 0.0}]
+if {$spare_share < 0.4 || $spare_share > 0.6} {
+    lappend spare_faults [format "%d spare cells are %.2f%% of the placed cells" $spare_count $spare_share]
+}
+report "spare cells" [expr {[dict size $spare_groups] > 0 && [llength $spare_faults] == 0}] \
+    [format "%d groups, %d spare cells (%.2f%% of %d placed), nearest group at most %.1f um away, %d faults %s" \
+         [dict size $spare_groups] $spare_count $spare_share [llength $cells] $pitch_worst [llength $spare_faults] [lrange $spare_faults 0 4]]
+
 # Give the verdict
 if {$failures > 0} {
     puts "check_floorplan: FAIL, $failures checks failed"
