@@ -30,10 +30,14 @@ help:
 	@echo "make handoff          GDS, LEF, Liberty, netlists, SPEF and SDC in $(BUILD)/handoff"
 	@echo "make handoff-check    read every hand-off view back as a chip team would"
 	@echo "make handoff-update   copy the abstract and timing models into handoff/ for a release"
+	@echo "make file-clock-arrival  register file clock pins against the register mean (FILE_CLOCK_CORNER=SS)"
 	@echo "make clock-report     clock insertion delay and skew at each corner"
 	@echo "make integration-tables  pin and clock tables of the integration notes"
 	@echo "make check-flow       the flow's own stop conditions on the finished layout"
 	@echo "make check-floorplan  outline, pins, macros, layers and scan chains of the finished layout"
+	@echo "make decap-capacitance  each decap master's capacitance at TT by circuit simulation, and the layout's total"
+	@echo "make drc-rules        the kit's DRC deck rule by rule on fixed windows of the finished GDS"
+	@echo "make drc-compare      that count against an earlier layout's (DRC_BEFORE=folder DRC_BEFORE_DEF=def)"
 	@echo "make decap-report     decap count, area and share of the finished layout by unit region and 20 um tile"
 	@echo "make check-straps     an M5 strap of each rail in every raw store channel of the finished layout"
 	@echo "make chip-route       route every port of the hand-off abstract from outside the block"
@@ -202,6 +206,44 @@ decap-report: $(BUILD)/finish/$(TOP).def
 	@set -o pipefail; $(PYTHON_EXE) scripts/decap_report.py $< $(DECAP_LEFS) --tiles $(BUILD)/decap/tiles.tsv 2>&1 \
 	    | tee $(BUILD)/decap/decap_report.log | grep --line-buffered "^decap_report:"
 
+# Capacitance of the kit's decap masters at TT, and the finished layout's total
+DECAP_DIR := $(BUILD)/decap
+
+.PHONY: decap-capacitance
+decap-capacitance: $(BUILD)/finish/$(TOP).def
+	@mkdir -p $(DECAP_DIR)
+	@set -o pipefail; $(PYTHON_EXE) scripts/decap_capacitance.py $(DECAP_DIR) --def $(BUILD)/finish/$(TOP).def 2>&1 \
+	    | tee $(DECAP_DIR)/decap_capacitance.log | grep --line-buffered "^decap_capacitance:"
+
+# Rule-by-rule DRC with the kit's deck on fixed windows, and a comparison with an earlier layout
+DRC_RULES_DIR := $(BUILD)/drc_rules
+DRC_BEFORE ?=
+DRC_BEFORE_DEF ?=
+DRC_LEFS := $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+            $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+.PHONY: drc-rules drc-compare
+drc-rules: $(DRC_RULES_DIR)/rules.tsv
+
+$(DRC_RULES_DIR)/rules.tsv: $(BUILD)/finish/$(TOP).gds scripts/drc_rules.sh scripts/drc_report.py
+	scripts/drc_rules.sh $< $(DRC_RULES_DIR)
+
+drc-compare: $(DRC_RULES_DIR)/rules.tsv
+	@test -n "$(DRC_BEFORE)" && test -n "$(DRC_BEFORE_DEF)" || \
+	    { echo "drc_compare: set DRC_BEFORE=folder and DRC_BEFORE_DEF=layout.def"; exit 1; }
+	$(PYTHON_EXE) scripts/drc_compare.py --before $(DRC_BEFORE) --after $(DRC_RULES_DIR) \
+	    --before-def $(DRC_BEFORE_DEF) --after-def $(BUILD)/finish/$(TOP).def $(addprefix --lef ,$(DRC_LEFS))
+
+# File clock pin arrival against the register mean, one corner a session
+FILE_CLOCK_CORNER ?= SS
+
+.PHONY: file-clock-arrival
+file-clock-arrival: $(BUILD)/finish/$(TOP).odb $(HANDOFF_PARASITICS) $(HANDOFF_DIR)/$(TOP)_func.sdc
+	@mkdir -p $(BUILD)/file_clock
+	@set -o pipefail; $(PNR_TCL) scripts/file_clock_arrival.tcl $(FILE_CLOCK_CORNER) $^ \
+	    $(BUILD)/file_clock/file_clock_$(FILE_CLOCK_CORNER).tsv 2>&1 \
+	    | tee $(BUILD)/file_clock/file_clock_$(FILE_CLOCK_CORNER).log | grep --line-buffered "^file_clock_arrival:"
+
 # Pin and clock tables of the integration notes, from the finished layout
 integration-tables: $(BUILD)/finish/$(TOP).def $(BUILD)/place/scan_chains.txt $(CLOCK_REPORTS)
 	$(PYTHON_EXE) scripts/integration_tables.py --def $(BUILD)/finish/$(TOP).def --chains $(BUILD)/place/scan_chains.txt \
@@ -217,7 +259,7 @@ TEST_DIR := $(BUILD)/test
 TEST_JOBS := 8
 TEST_SIGNOFF_JOBS := 3
 TEST_EARLY_JOBS := 4
-TEST_PARTS := model signoff-bench bench-lanes18 regfile-gate regfile-gate-fault layout check-flow check-floorplan check-vt early equivalence
+TEST_PARTS := model signoff-bench bench-lanes18 regfile-gate regfile-gate-fault layout check-flow check-floorplan check-vt decap-report early equivalence
 
 test:
 	@rm -rf $(TEST_DIR)
@@ -243,7 +285,7 @@ test:
 .PHONY: test-lanes test-lane-function test-lane-layout test-lane-side
 test-lanes: test-lane-function test-lane-layout test-lane-side
 test-lane-function: test-signoff-bench
-test-lane-layout: test-layout .WAIT test-check-flow .WAIT test-equivalence .WAIT test-check-floorplan test-check-vt
+test-lane-layout: test-layout .WAIT test-check-flow .WAIT test-equivalence .WAIT test-check-floorplan test-check-vt test-decap-report
 test-lane-side: test-model test-bench-lanes18 test-regfile-gate test-regfile-gate-fault .WAIT test-early
 
 # Mark a part passed with its time into the run
@@ -259,7 +301,7 @@ $(foreach part,$(TEST_PARTS),$(eval $(call test_part,$(part))))
 signoff:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan power_grid place cts route eco finish handoff scan_shift)
 	$(MAKE) layout
-	$(MAKE) check-flow check-floorplan check-straps check-vt scan-shift four-state equivalence handoff
+	$(MAKE) check-flow check-floorplan check-straps check-vt decap-report decap-capacitance scan-shift four-state equivalence handoff
 	$(MAKE) chip-route
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 

@@ -58,6 +58,9 @@ units = None
 die = []
 in_pins = False
 current = None
+in_components = False
+spares = {}
+spare = None
 with open(args.def_file, "rb") as design:
     for raw in design:
         digest.update(raw)
@@ -66,6 +69,21 @@ with open(args.def_file, "rb") as design:
             units = int(line.split()[3])
         elif line.startswith("DIEAREA"):
             die = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
+        elif line.startswith("COMPONENTS"):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            in_components = False
+        elif in_components:
+            found = re.match(r"\s*-\s+(spare_g(\d+)_\S+)\s+(\S+)", line)
+            if found:
+                spare = {"group": int(found.group(2)), "master": found.group(3)}
+                spares[found.group(1)] = spare
+            elif re.match(r"\s*-\s", line):
+                spare = None
+            found = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+            if spare is not None and found:
+                spare["at"] = (int(found.group(1)) / units, int(found.group(2)) / units)
+                spare["orient"] = found.group(3)
         elif line.startswith("PINS"):
             in_pins = True
         elif line.startswith("END PINS"):
@@ -239,6 +257,25 @@ blocks["chains"] = table(["Chains", "Clock", "Flops in each", "Ports"], [
      f"``scan_in[n]``, ``scan_out[n]``"] for members, clock, length in runs])
 say(f"{len(chains)} chains of {min(c[2] for c in chains)} to {max(c[2] for c in chains)} flops, "
     f"{sum(c[2] for c in chains)} in all")
+
+# List the spare groups
+# Each group stands in one row, left to right in the order of its cells' names.
+groups = collections.defaultdict(list)
+for name, cell in spares.items():
+    if "at" not in cell:
+        raise SystemExit(f"integration_tables: spare cell {name} has no place")
+    groups[cell["group"]].append((cell["at"][0], name, cell))
+if not groups:
+    raise SystemExit("integration_tables: the layout has no spare cells")
+kinds = collections.Counter(re.sub(r"spare_g\d+_", "", name) for name in spares)
+spare_rows = []
+for group in sorted(groups):
+    members = sorted(groups[group])
+    first = members[0][2]
+    spare_rows.append([f"``spare_g{group:02d}``", number(first["at"][0]), number(first["at"][1]), first["orient"],
+                       len(members)])
+blocks["spares"] = table(["Group", "Left end x (um)", "Row y (um)", "Orientation", "Cells"], spare_rows)
+say(f"{len(groups)} spare groups of {len(spares)} cells, kinds {dict(sorted(kinds.items()))}")
 
 # Print or replace the generated blocks
 if not args.update:

@@ -1,0 +1,195 @@
+DRC rule by rule: release 1.1 on fixed windows
+==============================================
+
+Sign-off's DRC check runs the flow's KLayout deck on 100 of the die's 500
+windows of 10 um and draws the windows anew for each layout, so two layouts
+are counted on different parts of the die. Release 1.2 adds the kit's decap
+cells, whose diffusion and gate shapes plain filler lacks, and spare cells.
+To compare the two releases rule by rule, you run the same deck on one fixed
+set of windows on both layouts and count its markers for each rule. No rule
+may have markers on release 1.2 that it has none of on release 1.1, and a
+rise in any rule must be traced to the cells that hold the new markers.
+
+This record gives release 1.1. The column for release 1.2 waits for its
+layout.
+
+Method
+------
+
+``scripts/drc_rules.sh`` makes a run-time copy of the flow's deck
+(``platforms/asap7/drc/asap7.lydrc`` of the flow) in its output folder and
+changes only this in the copy:
+
+- The deck runs on 2 to 4 threads (``DRC_THREADS``, 4 unless set) in place
+  of 8. It stays in deep (hierarchical) mode, where its ``tiles`` line has
+  no effect. Flat in tiles of 40 um, a 20 um square of the die took 7
+  minutes, most of it in the 1 mm sizings of GATE.AUX.2 and ACTIVE.AUX.3.
+- Each rule's markers are flattened before they are written. Deep mode files
+  a marker inside a cell once for all of the cell's placements, so its
+  counts would not follow the number of cells and its markers could not be
+  placed on the die.
+- The copy has LF line ends in place of the kit's CRLF.
+
+The deck reads every layer on datatype 0 only. In this GDS the pin shapes
+are on datatype 251 and the labels on datatype 2 (not on datatype 16), so
+the deck does not see them. Every M4 and M9 pin shape is covered by wire on
+datatype 0. Of the 341 M3 pin shapes, 22 at the top edge reach 37 nm past
+their wire to the die's edge, and those tips are not checked.
+
+The deck is too slow for the whole die. On 4 threads it took 4 minutes for
+the first 11 of its 258 rules there, and on 80 windows of 10 um it spent
+over 5 minutes in ACTIVE.LUP.1 alone on 2 threads. The script therefore cuts 21 fixed
+windows of 10 um out of the layout and runs the deck on them. Window (i, j)
+is the square from (10i, 10j) um to (10i + 10, 10j + 10) um, and it is taken
+when i is 2 more than a multiple of 5, j is 1 more than a multiple of 4, and
+the square lies inside the die and outside the notch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lower-left corners of the windows (um)
+   * - (20, 90), (20, 130), (20, 170), (70, 90), (70, 130), (70, 170)
+   * - (120, 10), (120, 50), (120, 90), (120, 130), (120, 170)
+   * - (170, 10), (170, 50), (170, 90), (170, 130), (170, 170)
+   * - (220, 10), (220, 50), (220, 90), (220, 130), (220, 170)
+
+The die and notch are fixed figures, so these are the same places on every
+layout of the block. Each window is cut with a 1 um margin, so that shapes
+cut at its edge lie outside it, and a marker counts only when its centre
+lies inside a window. Markers in the margins are left out.
+
+The deck names a few rules wrongly, and the script files them under the
+name that their description begins with. M1.S.2 is named by two spaces, and
+the AUX rules of V0 to V9 and the LIG spacing rules S.6 to S.11 carry their
+name twice, glued to the description. The LIG.S.2 rule writes its markers
+under LISD.S.2, and they are counted there, as the deck files them. The
+table has 258 rules.
+
+Running it
+----------
+
+Run the deck on a GDS, with the results in a folder of your choice::
+
+    scripts/drc_rules.sh build/finish/gambrel_jf.gds build/drc_rules
+
+The folder then holds the run-time deck, ``windows.tsv``, the cut
+``windows.gds``, the KLayout log and report (``drc.lyrdb``) and
+``rules.tsv``, the markers of each rule. The script fails on a missing GDS,
+a KLayout error or a report that it cannot read.
+
+Compare two runs, for example release 1.1 against release 1.2::
+
+    scripts/drc_compare.py --before R11 --after R12 \
+        --before-def R11.def --after-def R12.def \
+        --lef asap7sc7p5t_28_R_1x_220121a.lef --lef asap7sc7p5t_28_L_1x_220121a.lef \
+        --lef asap7sc7p5t_28_SL_1x_220121a.lef --lef fakeregfile_128x64.lef
+
+The LEFs are the flow's, in ``platforms/asap7/lef``. The comparison prints
+each rule's markers before and after, and fails when a rule has markers
+after and none before. For each rule whose count rises, it lists the cell
+masters whose placed outlines hold the centres of the markers, with their
+markers before and after, so that the rise can be traced to the cells that
+cause it. It also fails when the two runs checked different windows or
+rules.
+
+Release 1.1
+-----------
+
+The run of 23:16 to 23:32 on 22 December 2026 checked release 1.1's layout
+of 22:31 (``/var/cache/r11-build/finish/gambrel_jf.gds``, with no decap
+cell in its DEF)::
+
+    DRC_THREADS=2 /usr/bin/time -v scripts/drc_rules.sh \
+        /var/cache/r11-build/finish/gambrel_jf.gds /var/cache/drc-rules/r11
+
+It took 16 min 10 s of wall time at 132% CPU and at most 2.33 GB of memory,
+with a second run of 2 threads beside it, so the two kept to 4 threads. Of
+its 59,954 markers, 34,260 lay in the windows' margins and were left out.
+The other 25,694 lie in 13 rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Release 1.1
+     - Release 1.2
+   * - LIG.LISD.S.7
+     - 32
+     - not yet run
+   * - LIG.S.4-5
+     - 1,347
+     - not yet run
+   * - M1.S.2
+     - 1,443
+     - not yet run
+   * - M4.S.3
+     - 5
+     - not yet run
+   * - M4.S.4
+     - 1
+     - not yet run
+   * - M4.S.5
+     - 377
+     - not yet run
+   * - M4.W.3
+     - 898
+     - not yet run
+   * - M5.S.5
+     - 54
+     - not yet run
+   * - V0.S.1
+     - 13
+     - not yet run
+   * - V2.M3.AUX.2
+     - 2,656
+     - not yet run
+   * - V5.M6.AUX.2
+     - 2,224
+     - not yet run
+   * - V6.M7.AUX.2
+     - 3,400
+     - not yet run
+   * - V7.M8.AUX.2
+     - 13,244
+     - not yet run
+   * - Total
+     - 25,694
+     - not yet run
+
+The other 245 rules have no marker on release 1.1, and each must stay at
+none on release 1.2. ``rules.tsv`` of the run lists all 258.
+
+The comparison was seen to fail on a copy of release 1.1's GDS with one M7
+bar added 20 nm beside a strap in the window at (20, 90), where M7.S.1 asks
+for 32 nm. Its run of 23:17 to 23:33 gave M7.S.1 2 markers against none,
+and ``scripts/drc_compare.py`` listed the rule as NEW, traced both markers
+to the outline of a ``fakeregfile_128x64`` under the strap and ended with
+status 1. Compared with itself, the run of release 1.1 passes.
+
+Rules that stock blocks break
+-----------------------------
+
+Sign-off's DRC check sets aside the markers of 13 rules that stock blocks
+break too: 84,305 markers at release 1.0 (sign-off 5) and 83,224 at sign-off
+8, on the windows that each run drew. The records of those runs give the
+number of rules but not their names. The 21 windows here also find markers
+in exactly 13 rules, which suggests that these are the same rules, but the
+records cannot confirm it, so the table does not mark them. A rise in any
+rule is therefore traced.
+
+What is open
+------------
+
+- The 21 windows cover 2,100 um2, about 5% of the die's 42,900 um2, against
+  the quarter that sign-off's 100 windows cover. A fault in a part of the
+  die between the windows is not seen. The same windows on both layouts
+  make the counts comparable, not complete.
+- ACTIVE.LUP.1 looks 30 um around each device for a tap. In a window with a
+  1 um margin it sees only the taps nearby, so its count, none here, says
+  little about latch-up.
+- The whole die was not checked, because the deck did not finish in time
+  there (see Method). ``DRC_AREA=die`` runs it when time allows.
+- The deck does not read the pin datatype, so 22 M3 pin tips at the top
+  edge go unchecked.
+- The 1.2 column waits for release 1.2's layout, which has to be run with
+  the same script and compared against ``/var/cache/drc-rules/r11``.
