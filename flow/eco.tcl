@@ -44,6 +44,69 @@ foreach inst [$block getInsts] {
   dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Speed up late clock subtrees
+# Sign-off holds the registers at ports to 5% of the period, 35.6 ps, from the mean clock arrival at SS.
+# The tree was balanced on placement's estimate, and on the routed wires a buffer above the leaves can run
+# late enough that its registers arrive up to 40 ps after the mean. Each buffer that feeds a leaf whose
+# registers arrive more than 30 ps after the mean at SS takes the next size up. BUFx24 was slower than
+# BUFx16f there, because its input loads the level above.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner $pin]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "eco: no clock arrival found at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+set late_limit 30.0
+set next_size {BUFx8 BUFx12 BUFx12 BUFx16f}
+set clock_mean [mean_clock_arrival core_clk slow]
+set leaf_latest [dict create]
+foreach pin [all_registers -clock_pins -rise_clock core_clk] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set arrival [clock_arrival $pin slow]
+  if {![dict exists $leaf_latest $net] || $arrival > [dict get $leaf_latest $net]} {
+    dict set leaf_latest $net $arrival
+  }
+}
+set feeders [dict create]
+dict for {net arrival} $leaf_latest {
+  if {$arrival - $clock_mean <= $late_limit} {
+    continue
+  }
+  set leaf_buffer [net_driver $net]
+  if {$leaf_buffer eq "NULL" || [$leaf_buffer findITerm A] eq "NULL"} {
+    error "eco: leaf net [$net getName] has no buffer driving it"
+  }
+  set feeder [net_driver [[$leaf_buffer findITerm A] getNet]]
+  if {$feeder ne "NULL"} {
+    dict set feeders [$feeder getName] $feeder
+  }
+}
+dict for {name feeder} $feeders {
+  set master [[$feeder getMaster] getName]
+  if {[regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> size flavor] && [dict exists $next_size $size]} {
+    $feeder swapMaster [[ord::get_db] findMaster [dict get $next_size $size]_$flavor]
+    puts "eco: clock buffer $name from $master to [[$feeder getMaster] getName]"
+  } else {
+    puts "eco: clock buffer $name ($master) feeds late leaves and has no larger size here"
+  }
+}
+puts [format "eco: %d leaves more than %.0f ps after the mean of %.1f ps at SS, %d buffers above them" \
+  [llength [lmap {net arrival} $leaf_latest {expr {$arrival - $clock_mean > $late_limit ? 1 : [continue]}}]] \
+  $late_limit $clock_mean [dict size $feeders]]
+
 # Repair what misses on the extracted wires
 # A repair pass also pads ends that meet narrowly, thousands of scan links here, so each
 # kind of repair runs only where slack is negative. Cells that stand are locked, so
