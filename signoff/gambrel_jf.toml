@@ -33,6 +33,15 @@ max = 150
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# Committed hand-off views, against the ones make handoff rebuilds from the judged layout
+[[rebuilt]]
+committed = "handoff/gambrel_jf.lef"
+built = "$layout/handoff/gambrel_jf.lef"
+
+[[rebuilt]]
+committed = "handoff/gambrel_jf_*.lib"
+built = "$layout/handoff/gambrel_jf_*.lib"
+
 # Netlist structure
 [[allow]]
 what = "unread_input"
