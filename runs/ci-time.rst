@@ -19,6 +19,19 @@ passed, the two register file clock gate parts among them (excerpt in
 'tool:' row of ``tb/pending``, which exits 0, and was the longest lane at
 661 s. No other run shared the machine.
 
+Release 1.2 run
+---------------
+
+``env HOME=$(mktemp -d) .ci/run`` in a clean clone of commit ab288ba took
+624 s and exited 0, ending at 23:53 on 22 December 2026: all twelve parts
+passed, the new ``decap-report`` among them (excerpt in
+``runs/ci-release-1.2.txt``). The layout lane, which now fills the rows with
+decap and runs the router's DRC check on them, reached the decap report
+after 248 s. The sign-off part ended SIGNOFF PARTIAL with the mutant check
+open on its 'tool:' row at 25 of 30, as at release 1.1, and was again the
+longest lane at 624 s. A rule-by-rule DRC run of 4 threads shared the
+machine for the whole run.
+
 Where the time went
 -------------------
 

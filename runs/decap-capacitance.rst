@@ -22,9 +22,11 @@ leakage). The script exits non-zero on a missing subcircuit, a subcircuit
 without transistors, an ngspice error, a result it can't parse or an unmet check. Widths
 are the platform LEF's.
 
-To repeat the run, type::
+To repeat the run on a layout, type::
 
-    python3 scripts/decap_capacitance.py --def /var/cache/r11-build/finish/gambrel_jf.def
+    python3 scripts/decap_capacitance.py --def LAYOUT.def
+
+or ``make decap-capacitance`` for the finished layout.
 
 The table is from that command, run on 22 December 2026 at 22:45, which
 wrote ``build/decap/decap_capacitance.tsv``. Each master's name ends in
@@ -53,10 +55,16 @@ The same run counted the decap instances of release 1.1's finished DEF
 (sha256 ``432d09f82b01``, equal to that of the layout of 18:18) and
 reported::
 
-    decap_capacitance: /var/cache/r11-build/finish/gambrel_jf.def has no decap cells (0 of 731026 components), so it has no decap capacitance
+    decap_capacitance: R11/gambrel_jf.def has no decap cells (0 of 731026 components), so it has no decap capacitance
 
-Release 1.1 has no decap, so it has no total to give. Release 1.2's total
-comes from the same command on its finished DEF.
+Release 1.1 has no decap, so it has no total to give. ``make
+decap-capacitance`` on release 1.2's layout of 23:15, whose DEF equals that
+of sign-off 9's layout of 23:59 (sha256 ``0287f5fec9aa``), reported at 00:00
+on 23 December::
+
+    decap_capacitance: build/finish/gambrel_jf.def has 91230 decap cells of 291952 components, 0.17378 nF (173.78 pF) between VDD and VSS (estimate)
+
+The 91,230 cells leak 1.22 uA at TT in all, 0.86 uW at 0.7 V.
 
 What is estimated
 -----------------

@@ -1,5 +1,5 @@
-DRC rule by rule: release 1.1 on fixed windows
-==============================================
+DRC by rule
+===========
 
 Sign-off's DRC check runs the flow's KLayout deck on 100 of the die's 500
 windows of 10 um and draws the windows anew for each layout, so two layouts
@@ -10,8 +10,7 @@ set of windows on both layouts and count its markers for each rule. No rule
 may have markers on release 1.2 that it has none of on release 1.1, and a
 rise in any rule must be traced to the cells that hold the new markers.
 
-This record gives release 1.1. The column for release 1.2 waits for its
-layout.
+This record gives release 1.1 and release 1.2 on the same 21 windows.
 
 Method
 ------
@@ -96,11 +95,12 @@ Release 1.1
 -----------
 
 The run of 23:16 to 23:32 on 22 December 2026 checked release 1.1's layout
-of 22:31 (``/var/cache/r11-build/finish/gambrel_jf.gds``, with no decap
-cell in its DEF)::
+of 22:31, rebuilt by ``make layout`` in a clean clone of commit 1bebf47 (no
+decap cell in its DEF), with the results in a folder of their own
+(``R11`` below)::
 
     DRC_THREADS=2 /usr/bin/time -v scripts/drc_rules.sh \
-        /var/cache/r11-build/finish/gambrel_jf.gds /var/cache/drc-rules/r11
+        R11-CLONE/build/finish/gambrel_jf.gds R11
 
 It took 16 min 10 s of wall time at 132% CPU and at most 2.33 GB of memory,
 with a second run of 2 threads beside it, so the two kept to 4 threads. Of
@@ -115,49 +115,49 @@ The other 25,694 lie in 13 rules:
      - Release 1.2
    * - LIG.LISD.S.7
      - 32
-     - not yet run
+     - 48
    * - LIG.S.4-5
      - 1,347
-     - not yet run
+     - 1,264
    * - M1.S.2
      - 1,443
-     - not yet run
+     - 1,372
    * - M4.S.3
      - 5
-     - not yet run
+     - 3
    * - M4.S.4
      - 1
-     - not yet run
+     - 3
    * - M4.S.5
      - 377
-     - not yet run
+     - 404
    * - M4.W.3
      - 898
-     - not yet run
+     - 898
    * - M5.S.5
      - 54
-     - not yet run
+     - 92
    * - V0.S.1
      - 13
-     - not yet run
+     - 19
    * - V2.M3.AUX.2
      - 2,656
-     - not yet run
+     - 2,656
    * - V5.M6.AUX.2
      - 2,224
-     - not yet run
+     - 2,347
    * - V6.M7.AUX.2
      - 3,400
-     - not yet run
+     - 3,400
    * - V7.M8.AUX.2
      - 13,244
-     - not yet run
+     - 13,244
    * - Total
      - 25,694
-     - not yet run
+     - 25,750
 
-The other 245 rules have no marker on release 1.1, and each must stay at
-none on release 1.2. ``rules.tsv`` of the run lists all 258.
+The other 245 rules have no marker on release 1.1, and each stays at none
+on release 1.2. ``rules.tsv`` of each run lists all 258.
 
 The comparison was seen to fail on a copy of release 1.1's GDS with one M7
 bar added 20 nm beside a strap in the window at (20, 90), where M7.S.1 asks
@@ -166,16 +166,71 @@ and ``scripts/drc_compare.py`` listed the rule as NEW, traced both markers
 to the outline of a ``fakeregfile_128x64`` under the strap and ended with
 status 1. Compared with itself, the run of release 1.1 passes.
 
+Release 1.2
+-----------
+
+``DRC_THREADS=4 make drc-rules`` checked release 1.2's layout of 23:15 from
+23:50 to 00:24 (34 min 9 s, at most 4.4 GB), on a DEF equal to that of
+sign-off 9's layout of 23:59 (sha256 ``0287f5fec9aa``). Of its 65,916
+markers, 40,166 lay in the margins. The other 25,750 lie in the same 13
+rules as release 1.1's, in the table above. ``make drc-compare
+DRC_BEFORE=R11 DRC_BEFORE_DEF=R11-CLONE/build/finish/gambrel_jf.def``
+ended::
+
+    drc_compare: PASS, no rule has markers that it had none of before; 6 rules rose
+    (LIG.LISD.S.7, M4.S.4, M4.S.5, M5.S.5, V0.S.1, V5.M6.AUX.2), traced above
+
+No rule has markers that it has none of in release 1.1, and the total rose
+by 56 (0.2%). The rises, and the cells that hold the new markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Change
+     - Cells that hold the rise
+   * - LIG.LISD.S.7
+     - 32 to 48
+     - the spare groups' tie cells: ``TIELOx1_ASAP7_75t_R`` 0 to 12, and
+       ``TIELOx1_ASAP7_75t_L`` 32 to 36. Every tie cell of the kit holds
+       these markers, and release 1.1's 32 are the logic's own tie cells.
+   * - V0.S.1
+     - 13 to 19
+     - ``TIELOx1_ASAP7_75t_R`` 0 to 3 (spare ties), ``TIELOx1_ASAP7_75t_L``
+       8 to 9, and clock gates ``ICGx2`` to ``ICGx5`` in SLVT, 0 to 7 in the
+       windows
+   * - M4.S.4, M4.S.5, M5.S.5
+     - 1 to 3, 377 to 404, 54 to 92
+     - routed wires over the cells below them. The largest counts lie over
+       scan flops (``SDFHx1``) and over decap, which now fills 91% of the
+       free rows, so a wire's marker lands on a decap outline where it landed
+       on filler before. Decap has no M4 or M5 shape.
+   * - V5.M6.AUX.2
+     - 2,224 to 2,347
+     - vias between M5 and M6 above the cells, 123 more after routing
+       changed. At least 616 of the 2,347 sit over decap outlines, for the
+       same reason.
+   * - M1.S.2, M4.S.3, LIG.S.4-5
+     - 1,443 to 1,372, 5 to 3, 1,347 to 1,264
+     - fell
+
+The markers of the front-end rules that rose (LIG.LISD.S.7 and V0.S.1)
+lie in the spare ties and the clock gates, not in decap. The decap cells'
+own diffusion and gate shapes add markers to no rule. Sign-off 9's DRC
+check, on its own 100 windows, set aside 85,127 markers in the 12 rules that
+stock blocks break too and found none in any other rule.
+
 Rules that stock blocks break
 -----------------------------
 
-Sign-off's DRC check sets aside the markers of 13 rules that stock blocks
-break too: 84,305 markers at release 1.0 (sign-off 5) and 83,224 at sign-off
-8, on the windows that each run drew. The records of those runs give the
-number of rules but not their names. The 21 windows here also find markers
-in exactly 13 rules, which suggests that these are the same rules, but the
-records cannot confirm it, so the table does not mark them. A rise in any
-rule is therefore traced.
+Sign-off's DRC check sets aside the markers of the rules that stock blocks
+break too: 13 rules with 84,305 markers at release 1.0 (sign-off 5) and
+83,224 at sign-off 8, and 12 rules with 85,127 markers at sign-off 9, on the
+windows that each run drew. The records of those runs give the number of
+rules but not their names. The 21 windows here find markers in 13 rules,
+which suggests that these are the same rules, but the records cannot
+confirm it, so the table does not mark them, and every rise above is
+traced.
 
 What is open
 ------------
@@ -191,5 +246,5 @@ What is open
   there (see Method). ``DRC_AREA=die`` runs it when time allows.
 - The deck does not read the pin datatype, so 22 M3 pin tips at the top
   edge go unchecked.
-- The 1.2 column waits for release 1.2's layout, which has to be run with
-  the same script and compared against ``/var/cache/drc-rules/r11``.
+- The tracing matches a marker's centre to the cell outlines below it. For
+  rules of M4 and above this names the cells under a wire, not a cause.
