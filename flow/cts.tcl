@@ -85,6 +85,40 @@ foreach clock_port {core_clk cfg_clk} {
   }
 }
 
+# Move each clock root buffer beside its port
+# The tree builder can leave the root buffer far inside the block, so that the port drives a long
+# wire. The hand-off timing model keeps that wire's capacitance at the clock pin but not its
+# resistance: with the core root 58 um from its pin, the one-instance top read the jet outputs
+# 2.4 ps off the flat analysis. A root more than 5 um from its pin is put at the pin, and the
+# legalization below finds it the nearest free sites.
+set root_reach 5.0
+foreach clock_port {core_clk cfg_clk} {
+  set bterm [$block findBTerm $clock_port]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    puts "cts: $clock_port drives [llength $loads] pins, so no root buffer is moved"
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set root_box [$root getBBox]
+  set distance [expr {(abs(([$root_box xMin] + [$root_box xMax]) / 2 - $pin_x) \
+    + abs(([$root_box yMin] + [$root_box yMax]) / 2 - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance <= $root_reach} {
+    puts [format "cts: root buffer %s of %s stands %.1f um from its pin" [$root getName] $clock_port $distance]
+    continue
+  }
+  set core [$block getCoreArea]
+  set width [[$root getMaster] getWidth]
+  set height [[$root getMaster] getHeight]
+  set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  $root setLocation $x $y
+  puts [format "cts: root buffer %s of %s moved %.1f um to its pin" [$root getName] $clock_port $distance]
+}
+
 # Find the leaves of the register tree below each clock net
 # A leaf is a net of the tree that reaches flop clock pins. Clock gates end the search,
 # so a macro never lands behind a gate.
