@@ -58,22 +58,11 @@ reported::
     decap_capacitance: R11/gambrel_jf.def has no decap cells (0 of 731026 components), so it has no decap capacitance
 
 Release 1.1 has no decap, so it has no total to give. ``make
-decap-capacitance`` on release 1.2's layout of 23:15, whose DEF equals that
-of sign-off 9's layout of 23:59 (sha256 ``0287f5fec9aa``), reported at 00:00
-on 23 December::
+decap-capacitance`` on release 1.2's layout of 01:21 on 23 December, whose
+DEF equals that of sign-off 10's layout of 01:36 (sha256 ``8efa8e1c390d``),
+reported::
 
-    decap_capacitance: build/finish/gambrel_jf.def has 91230 decap cells of 291952 components, 0.17378 nF (173.78 pF) between VDD and VSS (estimate)
+    decap_capacitance: build/finish/gambrel_jf.def has 87302 decap cells of 280688 components, 0.17764 nF (177.64 pF) between VDD and VSS (estimate)
 
-The 91,230 cells leak 1.22 uA at TT in all, 0.86 uW at 0.7 V.
-
-What is estimated
------------------
-
-Every figure is an estimate. The CDL netlist is the kit's pre-layout
-netlist, without extracted parasitics, and only TT was simulated. The
-kit's extracted cell netlists (``--netlist`` with the three ``.sp`` files,
-run on 22 December 2026 at 22:45 into ``build/decap/extracted``) give
-34.5% to 48.5% more for every master (5.3597 fF for DECAPx10_ASAP7_75t_R), so
-the pre-layout figures are the lower of the two. A block total from
-them leaves out the capacitance of the cells' wiring, the power grid, the
-logic cells and the SRAMs.
+The 87,302 cells leak 1.24 uA at TT in all, 0.86 uW at 0.7 V. Sign-off 9's
+layout of 23:59 held 91,230 decap cells, 173.78 pF.

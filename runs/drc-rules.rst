@@ -10,7 +10,7 @@ set of windows on both layouts and count its markers for each rule. No rule
 may have markers on release 1.2 that it has none of on release 1.1, and a
 rise in any rule must be traced to the cells that hold the new markers.
 
-This record gives release 1.1 and release 1.2 on the same 21 windows.
+This record gives release 1.1 and two layouts of release 1.2 on the same 21 windows: that of sign-off 9 and the released one of sign-off 10.
 
 Method
 ------
@@ -112,49 +112,64 @@ The other 25,694 lie in 13 rules:
 
    * - Rule
      - Release 1.1
+     - Sign-off 9's layout
      - Release 1.2
    * - LIG.LISD.S.7
      - 32
      - 48
+     - 48
    * - LIG.S.4-5
      - 1,347
      - 1,264
+     - 1,271
    * - M1.S.2
      - 1,443
      - 1,372
+     - 1,358
    * - M4.S.3
      - 5
      - 3
+     - 2
    * - M4.S.4
      - 1
      - 3
+     - 0
    * - M4.S.5
      - 377
      - 404
+     - 410
    * - M4.W.3
+     - 898
      - 898
      - 898
    * - M5.S.5
      - 54
      - 92
+     - 74
    * - V0.S.1
      - 13
      - 19
+     - 19
    * - V2.M3.AUX.2
+     - 2,656
      - 2,656
      - 2,656
    * - V5.M6.AUX.2
      - 2,224
      - 2,347
+     - 2,244
    * - V6.M7.AUX.2
+     - 3,400
      - 3,400
      - 3,400
    * - V7.M8.AUX.2
      - 13,244
      - 13,244
+     - 13,244
    * - Total
      - 25,694
      - 25,750
+     - 25,624
 
 The other 245 rules have no marker on release 1.1, and each stays at none
 on release 1.2. ``rules.tsv`` of each run lists all 258.
@@ -166,8 +181,8 @@ and ``scripts/drc_compare.py`` listed the rule as NEW, traced both markers
 to the outline of a ``fakeregfile_128x64`` under the strap and ended with
 status 1. Compared with itself, the run of release 1.1 passes.
 
-Release 1.2
------------
+Sign-off 9's layout
+-------------------
 
 ``DRC_THREADS=4 make drc-rules`` checked release 1.2's layout of 23:15 from
 23:50 to 00:24 (34 min 9 s, at most 4.4 GB), on a DEF equal to that of
@@ -220,13 +235,35 @@ own diffusion and gate shapes add markers to no rule. Sign-off 9's DRC
 check, on its own 100 windows, set aside 85,127 markers in the 12 rules that
 stock blocks break too and found none in any other rule.
 
+The released layout
+-------------------
+
+``DRC_THREADS=4 scripts/drc_rules.sh build/finish/gambrel_jf.gds
+build/drc_rules`` checked release 1.2's layout of 01:21 from 01:40 to 02:07
+on 23 December, on a DEF equal to that of sign-off 10's layout of 01:36
+(sha256 ``8efa8e1c390d``), which has the clock root buffer at its pin. Of its
+65,993 markers, 40,369 lay in the margins, and the other 25,624 lie in 12
+rules, the 13 of release 1.1 less M4.S.4, which falls to none. ``make
+drc-compare`` ended::
+
+    drc_compare: PASS, no rule has markers that it had none of before; 5 rules rose
+    (LIG.LISD.S.7, M4.S.5, M5.S.5, V0.S.1, V5.M6.AUX.2), traced above
+
+The total fell by 70 markers. LIG.LISD.S.7 (32 to 48) and V0.S.1 (13 to 19)
+rose by the same spare tie cells and clock gates as on sign-off 9's layout.
+M4.S.5 (377 to 410), M5.S.5 (54 to 74) and V5.M6.AUX.2 (2,224 to 2,244) rose
+with the new routing, their largest new counts over top-level wiring, decap
+and scan flops, while M1.S.2, M4.S.3, M4.S.4 and LIG.S.4-5 fell. Sign-off
+10's DRC check, on its own 100 windows, set aside 84,515 markers in the 12
+rules that stock blocks break too and found none in any other rule.
+
 Rules that stock blocks break
 -----------------------------
 
 Sign-off's DRC check sets aside the markers of the rules that stock blocks
 break too: 13 rules with 84,305 markers at release 1.0 (sign-off 5) and
-83,224 at sign-off 8, and 12 rules with 85,127 markers at sign-off 9, on the
-windows that each run drew. The records of those runs give the number of
+83,224 at sign-off 8, and 12 rules with 85,127 markers at sign-off 9 and 84,515 at sign-off 10,
+on the windows that each run drew. The records of those runs give the number of
 rules but not their names. The 21 windows here find markers in 13 rules,
 which suggests that these are the same rules, but the records cannot
 confirm it, so the table does not mark them, and every rise above is

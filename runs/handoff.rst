@@ -1,6 +1,60 @@
 Hand-off views
 ==============
 
+Read-back on the layout of release 1.2
+--------------------------------------
+
+On 23 December 2026, from 02:42 to 02:52, ``make handoff-check`` read back
+the views of release 1.2's layout of 01:21 (finished DEF sha256
+``8efa8e1c390d``, equal to that of sign-off 10's layout of 01:36) against
+sign-off 10 (``runs/signoff-10-slack.txt``), and ended::
+
+    handoff_check: PASS, every view read back
+
+The timing read-back, within its 2 ps tolerance:
+
+=====  ======  ===============  ================  ==============  ===============
+Mode   Corner  Setup, sign-off  Setup, read-back  Hold, sign-off  Hold, read-back
+=====  ======  ===============  ================  ==============  ===============
+func   SS      +4.44            +4.44 (-0.00)     +25.08          +25.08 (+0.00)
+func   TT      +191.23          +190.44 (-0.79)   +15.03          +15.03 (+0.00)
+func   FF      +240.26          +241.56 (+1.30)   +9.54           +9.54 (+0.00)
+shift  SS      +2326.20         +2326.16 (-0.04)  +25.08          +25.08 (+0.00)
+shift  TT      +2453.10         +2453.02 (-0.08)  +15.03          +15.03 (+0.00)
+shift  FF      +2520.50         +2520.45 (-0.05)  +9.54           +9.54 (+0.00)
+=====  ======  ===============  ================  ==============  ===============
+
+The model check on the one-instance top with the chip's 5% delay derates:
+
+======  ================  ========  ==================  ========  ========  ==================  ========
+Corner  Interface         Setup     Setup top           Setup     Hold      Hold top            Hold
+                          flat      (apart)             at mean   flat      (apart)             at mean
+======  ================  ========  ==================  ========  ========  ==================  ========
+SS      tower inputs      +94.02    +94.06 (+0.05)      +93.85    +45.72    +45.48 (-0.25)      +45.01
+SS      jet outputs       +136.83   +136.50 (-0.33)     +96.21    +124.29   +124.12 (-0.17)     +84.09
+SS      register inputs   +4826.17  +4825.93 (-0.23)    +4825.93  +37.37    +36.66 (-0.72)      +36.61
+SS      register outputs  +5002.88  +5002.48 (-0.40)    +4993.09  +135.84   +135.92 (+0.09)     +126.57
+TT      tower inputs      +190.44   +190.55 (+0.11)     +191.93   +34.79    +34.63 (-0.16)      +32.85
+TT      jet outputs       +207.23   +206.91 (-0.31)     +175.43   +79.40    +79.29 (-0.11)      +50.96
+TT      register inputs   +4953.02  +4952.44 (-0.57)    +4952.50  +19.43    +18.89 (-0.53)      +18.81
+TT      register outputs  +5073.37  +5073.19 (-0.18)    +5066.54  +88.23    +88.34 (+0.11)      +81.82
+FF      tower inputs      +241.56   +241.69 (+0.13)     +244.46   +20.41    +20.33 (-0.08)      +17.48
+FF      jet outputs       +247.82   +247.58 (-0.23)     +220.72   +52.30    +52.28 (-0.01)      +31.04
+FF      register inputs   +5020.45  +5020.27 (-0.17)    +5020.34  +12.15    +11.89 (-0.26)      +11.79
+FF      register outputs  +5112.11  +5111.94 (-0.17)    +5106.77  +60.66    +60.73 (+0.07)      +55.73
+======  ================  ========  ==================  ========  ========  ==================  ========
+
+Every port group of the top lies within 0.72 ps of the flat analysis.
+Against a chip-side clock at the mean, the flat jet output slacks are
+optimistic by 40.6 ps for setup and 40.2 ps for hold at SS, 31.8 and 28.4 ps
+at TT, and 27.1 and 21.3 ps at FF; the register outputs by 9.8 and 9.3 ps
+at SS. On sign-off 9's layout, whose clock root buffer stood 58 um from the
+``core_clk`` pin, the same check missed: the top read the jet outputs' setup
+2.39, 2.35 and 2.48 ps under the flat analysis at SS, TT and FF and the tower
+inputs' hold 2.12 ps under at FF (record "Release 1.2", section "Clock root
+and the timing models").
+
+
 Read-back on the layout of release 1.1
 --------------------------------------
 

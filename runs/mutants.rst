@@ -135,7 +135,7 @@ miter in frame 0. The row stays open.
 
 Release 1.2 changes no RTL, so the check draws the same mutants. It ran again
 on the same install in CI on commit ab288ba (22 December, ended 23:53) and
-inside sign-off 9 (ended 00:50 on 23 December), with the same 25 of 30 and 19
-of 20. Every verdict of sign-off 9's ``mutants.csv`` equals the run of 21:12,
+inside sign-offs 9 and 10 (ended 00:50 and 02:16 on 23 December), with the
+same 25 of 30 and 19 of 20. Every verdict of sign-off 9's ``mutants.csv`` equals the run of 21:12,
 and the analysis of survivor 17 again asserted its miter in frame 0
 (``runs/mutants-retry.txt``). The row stays open.
