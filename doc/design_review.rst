@@ -11,7 +11,9 @@ worked their figures and cases through by hand. Its findings are the rows
 from R4-1 on. Each was checked against the RTL, the testbench, the
 constraints and the run records before it was taken. The rows from R11-1 on
 come from one reading of the plan's release 1.1 change, the clock gates on
-the register files' ports, held before the change was made. Each row gives the
+the register files' ports, held before the change was made, and the rows
+from R12-1 on from one reading of release 1.2's decap and spare cells,
+held the same way. Each row gives the
 failing case, its severity, the fix that the specification now carries or the
 reason for none, and the test or run that covers it. The runs are listed in
 ``runs/``, and the bench runs are named by their ``+test`` value.
@@ -325,3 +327,50 @@ reason for none, and the test or run that covers it. The runs are listed in
        check at 25 of 30 and open (``tb/pending``).
      - Sign-off checks ``bench`` and ``goals``; ``make regfile-gate`` and
        ``make regfile-gate-fault``; the mutant check, open.
+   * - R12-1
+     - Release 1.2: spare flops added after the chains are stitched stand on
+       no chain, so the floorplan check's scan count fails and the shift
+       simulation finds more scan flops than the chain list holds. Added
+       earlier with scan enable tied low, they load their tied data in shift
+       and break their chains.
+     - fault
+     - The spare flops are placed before stitching, with ``SE`` on
+       ``scan_en`` and only ``D`` tied, and join the 40 chains (700 or 701
+       flops each, ``flow/spares.tcl``).
+     - The floorplan check's scan count and spare groups, ``make
+       scan-shift`` through all 40 chains, and sign-off checks
+       ``structure`` and ``gatesim`` (run record "Release 1.2").
+   * - R12-2
+     - Release 1.2: decap placed before routing takes the sites of the route
+       stage's hold repair and of the ECO stage, which legalizes only new
+       cells. Decap filled after routing is judged only by sign-off, because
+       the flow's own check reads the router's report from before the fill.
+     - risk
+     - Decap fills the gaps in the finish stage after the last repair. The
+       router's DRC check runs on the filled rows, each decap that a
+       violation touches is swapped for filler, and the check runs again and
+       writes ``finish_drc.rpt`` before the database, which the flow check
+       reads with the ECO stage's report.
+     - The flow check in CI and sign-off checks ``routing`` and ``drc``.
+   * - R12-3
+     - Release 1.2: decap is at least four sites wide, so gaps of one to
+       three sites take filler, and tiles beside the notch, the macro halos,
+       the pin channels and the core's last column can end with filler alone.
+     - risk
+     - The floorplan places a fixed DECAPx1 beside each tap and one in each
+       20 um tile with rows that holds no tap, so every such tile holds decap
+       before placement.
+     - ``make decap-report``, which fails on a tile with rows and no decap
+       or a block share under 25%.
+   * - R12-4
+     - Release 1.2: sign-off's DRC check counts 100 windows drawn anew for
+       each layout and leaves the stock rules unjudged, so two layouts are
+       compared on different windows, and decap adds diffusion and gate
+       shapes that filler lacks.
+     - risk
+     - The kit's deck runs on one fixed set of 21 windows on release 1.1's
+       layout and on release 1.2's, since it did not finish on the whole die
+       in reach, and ``scripts/drc_compare.py`` fails on a rule with markers
+       that release 1.1 lacks and traces each rise to its cells.
+     - That run, recorded rule by rule (run record "DRC by rule"), and
+       sign-off's ``drc`` check.

@@ -8,14 +8,16 @@ resets and scan on its top edge. This page gives what you need to place it,
 power it, clock it and time it. The ports and registers are in the interface
 document, and the function is in the specification.
 
-The figures come from the layout of release 1.1, the layout of 18:32 that
-``make signoff`` built in a clean clone for sign-off 8 (record "Release
-1.1"), and from the hand-off views that ``make handoff`` wrote from it.
-Release 1.1 keeps release 1.0's outline, pins, ports and constraints, and
-gates each SRAM clock pin inside the block, which changes the power, the
-drop and the clock insertion delay given here. The tables marked as generated are written by ``make
-integration-tables`` (``scripts/integration_tables.py``) from the finished
-DEF, the scan chain file and the clock reports.
+The figures come from the layout of release 1.2, the layout of 01:36 that
+``make signoff`` built in a clean clone for sign-off 10 (record "Release
+1.2"), and from the hand-off views that ``make handoff`` wrote from it.
+Release 1.2 keeps release 1.1's outline, pins, ports, constraints and clock
+gating, and adds decap and spare cells to the rows. Its placement and clock
+tree were built anew around them, so the clock insertion delays, the power
+and the drop given here are release 1.2's. The tables marked as generated
+are written by ``make integration-tables``
+(``scripts/integration_tables.py``) from the finished DEF, the scan chain
+file and the clock reports.
 
 Outline and placement
 ---------------------
@@ -35,7 +37,7 @@ Bounding box        244.080 x 196.560 um
 Notch, lower left   73.440 x 69.120 um
 Notch inner corner  (73.440, 69.120) um
 Area of the L       42,900.2 um2
-Layout              finished DEF, sha256 432d09f82b01
+Layout              finished DEF, sha256 8efa8e1c390d
 ==================  =================================
 
 .. generated-end outline
@@ -166,20 +168,20 @@ clock pins are listed apart, because the port budgets do not count from them.
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
 Clock         Corner  Registers  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Early, late mean (ps)  SRAM clock pins (ps)
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
-``core_clk``  SS      27258      278.8     291.3      322.2     43.4       269.8, 312.8           258.8 to 325.4
-``core_clk``  TT      27258      206.7     216.4      242.2     35.5       200.8, 231.9           190.8 to 238.4
-``core_clk``  FF      27258      164.3     174.1      198.3     33.9       161.9, 186.3           152.1 to 188.9
-``cfg_clk``   SS      59         54.0      54.4       54.7      0.6        49.7, 59.1             none
-``cfg_clk``   TT      59         39.6      40.0       40.2      0.6        36.7, 43.3             none
-``cfg_clk``   FF      59         31.9      32.2       32.4      0.6        29.7, 34.7             none
+``core_clk``  SS      27307      250.0     266.5      297.2     47.1       246.2, 286.7           269.7 to 299.2
+``core_clk``  TT      27307      190.4     203.9      230.0     39.7       188.8, 218.9           207.0 to 226.1
+``core_clk``  FF      27307      155.6     168.4      192.3     36.7       156.4, 180.5           171.4 to 185.0
+``cfg_clk``   SS      59         54.1      54.4       54.7      0.6        49.7, 59.1             none
+``cfg_clk``   TT      59         39.7      40.0       40.4      0.7        36.7, 43.3             none
+``cfg_clk``   FF      59         32.0      32.3       32.7      0.7        29.7, 34.8             none
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
 
 .. generated-end clocks
 
-Release 1.1's registers see ``core_clk`` later than release 1.0's: the
-mean insertion delay is 291.3 ps at SS, 216.4 ps at TT and 174.1 ps at FF,
-against 267.5, 200.1 and 162.7 ps. Take the new figures, and the hand-off
-models of release 1.1, which carry them.
+Release 1.2's registers see ``core_clk`` earlier than release 1.1's: the
+mean insertion delay is 266.5 ps at SS, 203.9 ps at TT and 168.4 ps at FF,
+against 291.3, 216.4 and 174.1 ps. Take the new figures, and the hand-off
+models of release 1.2 in ``handoff/``, which carry them.
 
 Balance your clock tree to the mean, so that the chip's registers that talk
 to the block see each clock as late as the block's own registers do. The port
@@ -243,23 +245,23 @@ any cell:
   and hold arcs of the inputs already hold the block's 5% derates and the 10%
   derate on the SRAMs.
 
-With these derates the one-instance top gives every port group within 0.8 ps
+With these derates the one-instance top gives every port group within 0.72 ps
 of the flat analysis at SS, TT and FF (run record "Hand-off views", section
-"Read-back on the layout of release 1.1"). Without them, on release 1.0's
+"Read-back on the layout of release 1.2"). Without them, on release 1.0's
 layout, the jet outputs read up to 22.7 ps and the register outputs up to
 12.1 ps better than the netlist, at SS, for setup and for hold alike (same
-record, section "One-instance top"); that run was not repeated on release
-1.1. The model leaves out the path exceptions inside the
+record, section "One-instance top"); that run was not repeated on releases
+1.1 and 1.2. The model leaves out the path exceptions inside the
 block that end on a register, which touch no port arc.
 
 The SDCs time the outputs against one register's clock pin
 (``-reference_pin``). OpenSTA, which sign-off uses, takes that pin's late
 arrival for the setup of an output and its early arrival for the hold. The
 flat output slacks of the SDCs are therefore optimistic against a chip-side
-clock at the mean with the same derates, by 44.3 ps for setup and 43.9 ps
-for hold on the jet outputs at SS, and by 9.8 and 9.2 ps on the register
+clock at the mean with the same derates, by 40.6 ps for setup and 40.2 ps
+for hold on the jet outputs at SS, and by 9.8 and 9.3 ps on the register
 outputs. The run record "Hand-off views", section "Read-back on the layout
-of release 1.1", gives these figures for every corner.
+of release 1.2", gives these figures for every corner.
 Judge the outputs on the models with your own clock.
 
 Resets
@@ -309,12 +311,20 @@ as a whole inverts. Chains 0 to 38 shift on ``core_clk`` and chain 39 on
 ========  ============  =============  =================================
 Chains    Clock         Flops in each  Ports
 ========  ============  =============  =================================
-0 to 11   ``core_clk``  699            ``scan_in[n]``, ``scan_out[n]``
-12        ``core_clk``  698            ``scan_in[12]``, ``scan_out[12]``
-13 to 24  ``core_clk``  699            ``scan_in[n]``, ``scan_out[n]``
-25        ``core_clk``  698            ``scan_in[25]``, ``scan_out[25]``
-26 to 37  ``core_clk``  699            ``scan_in[n]``, ``scan_out[n]``
-38        ``core_clk``  698            ``scan_in[38]``, ``scan_out[38]``
+0         ``core_clk``  701            ``scan_in[0]``, ``scan_out[0]``
+1 to 4    ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+5         ``core_clk``  701            ``scan_in[5]``, ``scan_out[5]``
+6 to 10   ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+11        ``core_clk``  701            ``scan_in[11]``, ``scan_out[11]``
+12 to 15  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+16        ``core_clk``  701            ``scan_in[16]``, ``scan_out[16]``
+17 to 21  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+22        ``core_clk``  701            ``scan_in[22]``, ``scan_out[22]``
+23 to 26  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+27        ``core_clk``  701            ``scan_in[27]``, ``scan_out[27]``
+28 to 32  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+33        ``core_clk``  701            ``scan_in[33]``, ``scan_out[33]``
+34 to 38  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
 39        ``cfg_clk``   59             ``scan_in[39]``, ``scan_out[39]``
 ========  ============  =============  =================================
 
@@ -324,6 +334,124 @@ To shift, hold ``scan_en`` high and run both clocks at 200 MHz. Hold
 ``scan_en`` low in functional operation. It is also the test enable of every
 clock gate, so every gated flop shifts. The shift mode's SDC times the
 chains, with each scan port given 40% of the period outside the block.
+
+Spare cells
+-----------
+
+The block holds 49 groups of spare cells for a metal-only change, on a
+30 um grid over the standard-cell area. The grid's three points that fall on
+SRAMs hold none, and a point over a channel or a tap takes the nearest free
+place within 15 um. Each group stands in one row, its cells side by side in
+this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Connections
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2xp5_ASAP7_75t_R``
+     - inputs on the tie, output open
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2xp33_ASAP7_75t_R``
+     - inputs on the tie, output open
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - drives the group's net ``spare_gNN_low``
+   * - ``inv_0``, ``inv_1``
+     - ``INVx1_ASAP7_75t_R``
+     - input on the tie, output open
+   * - ``buf_0``
+     - ``BUFx2_ASAP7_75t_R``
+     - input on the tie, output open
+   * - ``buf_1``
+     - ``BUFx4_ASAP7_75t_R``
+     - input on the tie, output open
+   * - ``aoi22``
+     - ``AOI22xp5_ASAP7_75t_R``
+     - inputs on the tie, output open
+   * - ``oai22``
+     - ``OAI22xp5_ASAP7_75t_R``
+     - inputs on the tie, output open
+   * - ``xor2``
+     - ``XOR2xp5_ASAP7_75t_R``
+     - inputs on the tie, output open
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - ``D`` on the tie, ``SE`` on ``scan_en``, ``SI`` and ``QN`` on its scan chain, ``CLK`` on the ``core_clk`` tree
+
+An instance is named ``spare_gNN_CELL``, such as ``spare_g07_xor2``. The
+gates and tie cells are dont_touch, so no repair resized, moved or removed
+them. The spare flops are left free for the clock tree and stand on the 40
+chains like every other flop, so the block stays full scan.
+
+To make a metal-only change, take the group nearest the logic that changes.
+Disconnect the inputs of the gate that you use from ``spare_gNN_low`` and
+connect them and its output to the nets of the change, then reroute only the
+nets that you touched. A spare flop's clock stays on the tree and its scan
+connections stay in place, so using it changes no clock wire and no chain.
+Its ``QN`` already drives the next flop's scan input, which the new load
+joins. Every spare cell is RVT, and the tie cells count as cells in the Vt
+mix. The groups stand as follows, each at the left end of its row:
+
+.. generated-begin spares, written by make integration-tables
+
+=============  ===============  ==========  ===========  =====
+Group          Left end x (um)  Row y (um)  Orientation  Cells
+=============  ===============  ==========  ===========  =====
+``spare_g00``  73.980           15.120      FS           13
+``spare_g01``  102.978          15.120      FS           13
+``spare_g02``  120.420          15.390      N            13
+``spare_g03``  162.972          15.120      FS           13
+``spare_g04``  192.996          15.120      FS           13
+``spare_g05``  73.980           45.090      N            13
+``spare_g06``  102.978          45.090      N            13
+``spare_g07``  133.002          45.090      N            13
+``spare_g08``  162.972          45.090      N            13
+``spare_g09``  192.996          45.090      N            13
+``spare_g10``  222.966          45.090      N            13
+``spare_g11``  12.960           75.060      FS           13
+``spare_g12``  42.984           75.060      FS           13
+``spare_g13``  72.954           75.060      FS           13
+``spare_g14``  102.978          75.060      FS           13
+``spare_g15``  133.002          75.060      FS           13
+``spare_g16``  162.972          75.060      FS           13
+``spare_g17``  192.996          75.060      FS           13
+``spare_g18``  222.966          75.060      FS           13
+``spare_g19``  12.960           114.480     FS           13
+``spare_g20``  42.984           105.030     N            13
+``spare_g21``  72.954           105.030     N            13
+``spare_g22``  102.978          105.030     N            13
+``spare_g23``  133.002          105.030     N            13
+``spare_g24``  162.972          105.030     N            13
+``spare_g25``  192.996          105.030     N            13
+``spare_g26``  222.966          105.030     N            13
+``spare_g27``  12.960           135.000     FS           13
+``spare_g28``  42.984           135.000     FS           13
+``spare_g29``  72.954           135.000     FS           13
+``spare_g30``  102.978          135.000     FS           13
+``spare_g31``  133.002          135.000     FS           13
+``spare_g32``  162.972          135.000     FS           13
+``spare_g33``  192.996          135.000     FS           13
+``spare_g34``  222.966          135.000     FS           13
+``spare_g35``  12.960           165.240     FS           13
+``spare_g36``  42.984           165.240     FS           13
+``spare_g37``  72.954           161.460     FS           13
+``spare_g38``  102.978          165.240     FS           13
+``spare_g39``  133.002          161.730     N            13
+``spare_g40``  162.972          165.240     FS           13
+``spare_g41``  192.996          165.240     FS           13
+``spare_g42``  222.966          161.460     FS           13
+``spare_g43``  12.960           195.210     N            13
+``spare_g44``  42.984           195.210     N            13
+``spare_g45``  102.978          195.210     N            13
+``spare_g46``  120.420          195.210     N            13
+``spare_g47``  162.972          195.210     N            13
+``spare_g48``  192.996          195.210     N            13
+=============  ===============  ==========  ===========  =====
+
+.. generated-end spares
 
 Power
 -----
@@ -344,10 +472,17 @@ Pads                  16 um, two M9 straps of the pad's rail under each
 Bumps over the block  26 per rail, none over the notch
 Feed points           4 um apart along every M9 strap of the rail under
                       a pad, 208 per rail
-Static drop           VDD 1.60% (11.2 mV), VSS 1.39% (9.75 mV) of 0.70 V,
-                      at 132.5 mW, TT, the workload (sign-off 8)
+Static drop           VDD 1.53% (10.7 mV), VSS 1.42% (9.96 mV) of 0.70 V,
+                      at 132.4 mW, TT, the workload (sign-off 10)
 Limit                 3% of the supply per rail
 ====================  ====================================================
+
+The rows hold 87,302 decap cells, 92.0% of the row area that the standard
+cells, taps and spares leave free and at least one in every 20 um tile with
+rows. Their capacitance between ``VDD`` and ``VSS`` is about 177.6 pF at TT,
+an estimate from the kit's pre-layout transistor netlists (``make
+decap-capacitance``). The decap cells have no Liberty view, so the block's
+power and drop figures leave them out.
 
 The drop was analysed with ideal supplies at the feed points, which
 ``signoff/power_sources.toml`` lists, and with 1.0 mW added for each SRAM.
@@ -358,14 +493,19 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/``, and
-``make handoff-check`` reads each of them back as you would load it.
+``make handoff-check`` reads each of them back as you would load it. The
+abstract and the three timing models of the released layout are also
+committed in ``handoff/``, each headed by the command that wrote it, and
+sign-off checks them against the views rebuilt from the layout that it
+judges.
 
 ==============================  ============================================
 File                            Contents
 ==============================  ============================================
 ``gambrel_jf.gds``              layout
 ``gambrel_jf.lef``              abstract, with obstructions over the L
-``gambrel_jf.v``                netlist with scan, without fillers and taps
+``gambrel_jf.v``                netlist with scan and spare cells, without
+                                fillers, decap and taps
 ``gambrel_jf_power.v``          netlist with scan and supplies, every
                                 instance
 ``gambrel_jf.spef``             parasitics, one file for every corner
@@ -391,5 +531,5 @@ budgets and timing models" describes.
 The SRAMs have only a typical timing and power view in the kit. Every figure
 that rests on them is an estimate: the setup and hold slack of paths through
 them, the clock arrival at their pins, the block's power (75.7 of the
-132.5 mW) and the static drop. The hand-off SPEF is extracted by the same extractor
+132.4 mW, sign-off 10) and the static drop. The hand-off SPEF is extracted by the same extractor
 and rules as sign-off, from the same DEF.

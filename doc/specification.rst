@@ -422,9 +422,10 @@ estimated 3.08%, more than any later change to the core grid. The grid is
 that of release 1.0.
 
 The static drop limit is 3% per rail of the 0.7 V supply that the drop
-analysis uses, which is 21 mV. Sign-off 8 gave 1.60% (11.2 mV) on VDD and
-1.39% (9.75 mV) on VSS, margins of 1.40% and 1.61% of the supply. Release
-1.0 gave 2.73% and 2.14% (sign-off 5), with a margin of 0.27% on VDD.
+analysis uses, which is 21 mV. Sign-off 10 gave 1.53% (10.7 mV) on VDD and
+1.42% (9.96 mV) on VSS at release 1.2, margins of 1.47% and 1.58% of the
+supply. Release 1.1 gave 1.60% and 1.39% (sign-off 8), and release 1.0
+2.73% and 2.14% (sign-off 5), with a margin of 0.27% on VDD.
 
 The chip's bumps stand on a 20 um grid centred on the die, with 16 um pads.
 Each rail's bumps are 40 um apart in x and in y, and the other rail's bumps
@@ -436,6 +437,51 @@ points of each rail for the drop analysis.
 
 Current density in the grid is not checked. The kit gives no current-density
 rule, and the drop analysis does not judge it.
+
+Decoupling and spare cells
+--------------------------
+
+From release 1.2 the rows hold decap cells and spare cells. Decap is laid
+down in two steps. The floorplan places a fixed ``DECAPx1`` beside each of
+the 6,077 taps, and one more in each 20 x 20 um tile with rows that holds no
+tap (10 tiles), so every tile holds decap before placement and the router
+sees its M1 shapes. After the last repair, the finish stage fills every gap
+of four sites or more with the widest decap that fits (``DECAPx10`` down to
+``DECAPx1``) and the rest with filler. The router's DRC check then runs on
+the filled rows, each decap that a violation touches is swapped for filler,
+and the check runs again. Decap placed before routing would take the sites
+that the hold repair and the ECO stage legalize into.
+
+===============================  ==============================================
+Figure                           Target
+===============================  ==============================================
+Decap share of free row area     at least 25% (rows less standard cells, taps
+                                 and spares)
+Tiles of 20 x 20 um with rows    every one holds decap
+Spare cells                      about 0.5% of the placed cells, in groups on a
+                                 grid of at most 35 um
+===============================  ==============================================
+
+``make decap-report`` checks both decap targets on the finished layout, and
+``make decap-capacitance`` gives each decap master's capacitance at TT from
+a circuit simulation of the kit's transistor netlist, and the block's total
+as an estimate. Decap cells stay out of the logic netlists, as filler does.
+On release 1.2's layout (sign-off 10) decap fills 92.0% of the free row area
+(87,302 cells, 15,555 um2) and stands in all 119 tiles with rows, about
+177.6 pF at TT. The router's check found no violation on the filled rows,
+so no decap was swapped. The kit's decap cells have no Liberty view, so
+the power and the drop analysis leave them out.
+
+The 49 spare groups stand on a 30 um grid. Each group has two ``NAND2``,
+two ``NOR2``, two inverters, two buffers, an ``AOI22``, an ``OAI22``, an
+``XOR2`` and a scan flop, all RVT, with a ``TIELO`` cell that ties every
+gate input and the flop's data input low. Gate outputs are left open, and
+the gates and tie cells are dont_touch. The spare flops are placed before
+the chains are stitched, with ``SE`` on ``scan_en``, and take the core clock
+from the tree, so they stand on the 40 chains and the block stays full scan.
+The floorplan check holds every group to these cells, flavors and
+connections and to the grid. The integration notes list the groups and how
+a metal-only change uses them.
 
 18-lane build
 -------------

@@ -302,16 +302,69 @@ before and after them, and the load that every timed run saw.
      - 0
      - 19,366 cells
      - ``release-1.1.rst``
+   * - Layout 22:35, 22 December
+     - finish, release 1.2's first layout with decap and spares; then sign-off
+       without the function checks: SIGNOFF FAIL on ``clocks``, 3 of 544
+       port registers 38.2 ps from the mean at SS
+     - +10.32, sign-off
+     - 0
+     - +8.50, sign-off
+     - not read
+     - 0
+     - 19,508 cells
+     - ``release-1.2.rst``
+   * - Layout 23:15, 22 December
+     - finish, with the ECO stage's clock buffer sizing; sign-off's timing,
+       clocks and routing checks pass
+     - +10.32, sign-off
+     - 0
+     - +8.50, sign-off
+     - not read
+     - 0
+     - 19,508 cells
+     - ``release-1.2.rst``
+   * - Sign-off 9 layout 23:59, 22 December
+     - ``make signoff`` of commit ab288ba, same DEF as 23:15: SIGNOFF OPEN,
+       mutants open; release run SIGNOFF FAIL on mutants alone; superseded,
+       as ``make handoff-check`` missed by 2.4 ps on its models
+     - +10.32, sign-off
+     - 0
+     - +8.50, sign-off
+     - not read
+     - 0
+     - 19,508 cells
+     - ``release-1.2.rst``
+   * - Layout 01:21, 23 December
+     - finish, with the clock root buffer moved to its pin; hand-off models
+       within 0.72 ps of the flat analysis
+     - +0.16, flow
+     - 0
+     - +8.55, flow
+     - not read
+     - 0
+     - 19,487 cells
+     - ``release-1.2.rst``
+   * - Sign-off 10 layout 01:36, 23 December
+     - ``make signoff`` of release 1.2 (commit 63223fc), same DEF as 01:21;
+       then the release run
+     - +4.44, sign-off
+     - 0
+     - +9.54, sign-off
+     - not read
+     - 0
+     - 19,487 cells
+     - ``release-1.2.rst``
 
 Picture
 -------
 
-``layout.png`` is the layout of 18:18 on 22 December 2026, whose DEF equals
-that of sign-off 8's layout of 18:32 (sha256 ``432d09f82b01``), drawn by
-``make picture``. The standard
-cells are coloured by unit, the SRAMs by role and the ports by group, with
-the supply grid and the signal wires left out; the legend is in the picture.
-77,227 of the 105,885 logic cells carry no hierarchical name (75,320 named
-``_N_`` and 1,907 ``remapN``) and took their unit from the cells that they
-drive or touch, and 10 have none (0.01%), against a limit of 1%. Each pixel shows the unit with most cell area around it, so
+``layout.png`` is release 1.2's layout of 01:21 on 23 December 2026, whose
+DEF equals that of sign-off 10's layout of 01:36 (sha256 ``8efa8e1c390d``),
+drawn by ``make picture``. The standard cells are coloured by unit, the
+decap cells in mint and the spare groups as black squares of at least
+2.5 um, the SRAMs by role and the ports by group, with the supply grid and
+the signal wires left out; the legend is in the picture.
+77,218 of the 105,876 logic cells carry no hierarchical name (75,791 named
+``_N_`` and 1,427 ``remapN``) and took their unit from the cells that they
+drive or touch, and 12 have none (0.01%), against a limit of 1%. Each pixel shows the unit with most cell area around it, so
 buffers scattered among a unit's cells seldom show.

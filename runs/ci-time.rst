@@ -24,8 +24,10 @@ Release 1.2 run
 
 ``env HOME=$(mktemp -d) .ci/run`` in a clean clone of commit ab288ba took
 624 s and exited 0, ending at 23:53 on 22 December 2026: all twelve parts
-passed, the new ``decap-report`` among them (excerpt in
-``runs/ci-release-1.2.txt``). The layout lane, which now fills the rows with
+passed, the new ``decap-report`` among them. The release candidate 63223fc,
+with the clock root buffer at its pin, took 576 s in a clean clone and
+exited 0, ending at 03:03 on 23 December, with no other run beside it
+(excerpt in ``runs/ci-release-1.2.txt``). The layout lane, which now fills the rows with
 decap and runs the router's DRC check on them, reached the decap report
 after 248 s. The sign-off part ended SIGNOFF PARTIAL with the mutant check
 open on its 'tool:' row at 25 of 30, as at release 1.1, and was again the
