@@ -242,7 +242,7 @@ file-clock-arrival: $(BUILD)/finish/$(TOP).odb $(HANDOFF_PARASITICS) $(HANDOFF_D
 	@mkdir -p $(BUILD)/file_clock
 	@set -o pipefail; $(PNR_TCL) scripts/file_clock_arrival.tcl $(FILE_CLOCK_CORNER) $^ \
 	    $(BUILD)/file_clock/file_clock_$(FILE_CLOCK_CORNER).tsv 2>&1 \
-	    | tee $(BUILD)/file_clock/file_clock_$(FILE_CLOCK_CORNER).log | grep --line-buffered "^file_clock_arrival:"
+	    | tee $(BUILD)/file_clock/file_clock_$(FILE_CLOCK_CORNER).log | grep --line-buffered "^file_clock_arrival:\|^Error"
 
 # Pin and clock tables of the integration notes, from the finished layout
 integration-tables: $(BUILD)/finish/$(TOP).def $(BUILD)/place/scan_chains.txt $(CLOCK_REPORTS)

@@ -67,8 +67,9 @@ proc net_driver {net} {
 }
 set late_limit 30.0
 set next_size {BUFx8 BUFx12 BUFx12 BUFx16f}
-set clock_mean [mean_clock_arrival core_clk slow]
 set leaf_latest [dict create]
+set arrival_sum 0.0
+set arrival_count 0
 foreach pin [all_registers -clock_pins -rise_clock core_clk] {
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
   if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
@@ -76,10 +77,13 @@ foreach pin [all_registers -clock_pins -rise_clock core_clk] {
   }
   set net [[$inst findITerm CLK] getNet]
   set arrival [clock_arrival $pin slow]
+  set arrival_sum [expr {$arrival_sum + $arrival}]
+  incr arrival_count
   if {![dict exists $leaf_latest $net] || $arrival > [dict get $leaf_latest $net]} {
     dict set leaf_latest $net $arrival
   }
 }
+set clock_mean [expr {$arrival_sum / $arrival_count}]
 set feeders [dict create]
 dict for {net arrival} $leaf_latest {
   if {$arrival - $clock_mean <= $late_limit} {
@@ -108,18 +112,19 @@ puts [format "eco: %d leaves more than %.0f ps after the mean of %.1f ps at SS, 
   $late_limit $clock_mean [dict size $feeders]]
 
 # Repair what misses on the extracted wires
-# A repair pass also pads ends that meet narrowly, thousands of scan links here, so each
-# kind of repair runs only where slack is negative. Cells that stand are locked, so
-# legalization moves only new and resized cells.
-with_output_to_variable setup_text {report_wns -max -digits 3}
+# A repair pass also pads ends that meet narrowly, thousands of scan links here, so setup is
+# repaired only where it falls short of its margin and hold only where it is negative. Cells
+# that stand are locked, so legalization moves only new and resized cells.
+set setup_margin 8.0
+with_output_to_variable setup_text {report_worst_slack -max -digits 3}
 with_output_to_variable hold_text {report_wns -min -digits 3}
-if {![regexp {(-?[0-9.]+)\s*$} $setup_text -> setup_wns] || ![regexp {(-?[0-9.]+)\s*$} $hold_text -> hold_wns]} {
+if {![regexp {(-?[0-9]+\.[0-9]+)\s*$} $setup_text -> setup_worst] || ![regexp {(-?[0-9]+\.[0-9]+)\s*$} $hold_text -> hold_wns]} {
   error "eco: no worst slack read from '$setup_text' and '$hold_text'"
 }
-puts "eco: worst negative slack $setup_wns setup, $hold_wns hold"
+puts "eco: worst setup slack $setup_worst, worst negative hold slack $hold_wns"
 global_route -start_incremental
-if {$setup_wns < 0} {
-  repair_timing -setup -setup_margin 0
+if {$setup_worst < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold_wns < 0} {
   repair_timing -hold -hold_margin 5

@@ -39,7 +39,7 @@ report_checks -path_delay min -corner slow -format slack_only
 # Repair timing on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

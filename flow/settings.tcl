@@ -44,6 +44,12 @@ set max_clock_layer M7
 set pin_layer_vertical M3
 set pin_layer_horizontal M4
 
+# Register file clock pins
+# Each pin aims at this offset in ps from the earliest register that launches into its port, and must
+# land within the band at each corner. Each band is wider than one level of the clock tree there.
+set file_clock_aim {slow -10 fast -5}
+set file_clock_band {slow {-55 10} fast {-35 10}}
+
 # Core M5 straps
 # The power grid draws them, and the floorplan keeps the notch's pins out of their shadow.
 # VSS and VDD alternate every half pitch.

@@ -93,10 +93,58 @@ proc net_length {net} {
   return [list [expr {($right - $left + $top - $bottom) / double($dbu)}] hpwl]
 }
 
+# Find the earliest register that launches into a file port
+# A port's inputs are the file pins that start with its clock pin's letter (r or w).
+proc port_inputs {inst clock_pin} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $name ne $clock_pin && [string index $name 0] eq [string index $clock_pin 0]
+        && [$iterm getNet] ne "NULL"} {
+      lappend inputs [get_pins [$inst getName]/$name]
+    }
+  }
+  return $inputs
+}
+proc earliest_launch {inputs} {
+  set block [ord::get_db_block]
+  set earliest ""
+  set earliest_arrival 1e9
+  foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $start]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set arrival [pin_value [get_pins [$inst getName]/CLK] arrival]
+    if {$arrival < $earliest_arrival} {
+      set earliest $inst
+      set earliest_arrival $arrival
+    }
+  }
+  if {$earliest eq ""} {
+    error "file_clock_arrival: no register launches into [get_full_name [lindex $inputs 0]]"
+  }
+  return [list [$earliest getName] $earliest_arrival]
+}
+
+# Give the worst slack at a set of pins
+proc worst_slack {pins kind} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_$kind]
+    if {![string is double -strict $slack]} {
+      error "file_clock_arrival: no $kind slack at [get_full_name $pin] ('$slack')"
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+
 # Time each file clock pin from its gate
+lassign [dict get $file_clock_band [dict get $corner_of_tag $tag]] band_low band_high
 set file [open $output w]
 puts $file "# file clock pin arrival, written by scripts/file_clock_arrival.tcl $arguments"
-puts $file "corner\tpin\tarrival_ps\tregister_mean_ps\toffset_ps\tslew_ps\tgate_clk_ps\tgate_arc_ps\tgate_wire_ps\tgate\tbuffers\tgate_net_um\tleaf_buffer\tleaf_cell\tleaf_net_um\tleaf_fanout\tlength_kind"
+puts $file "corner\tpin\tarrival_ps\tlaunch_ps\toffset_ps\tregister_mean_ps\tmean_offset_ps\tslew_ps\tgate_clk_ps\tgate_arc_ps\tgate_wire_ps\tinput_setup_ps\tinput_hold_ps\tlaunch_register\tgate\tgate_buffer\tgate_net_um\thang_net\thang_driver\thang_cell\tlength_kind"
 set rows {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
@@ -113,22 +161,23 @@ foreach inst [$block getInsts] {
       error "file_clock_arrival: $full_name has no net"
     }
 
-    # Walk up through buffers to the clock gate
-    set buffers {}
-    set driver [net_driver $gate_net]
-    while {$driver ne "" && [regexp {^(BUF|CKBUF|HB)} [[$driver getMaster] getName]]} {
-      lappend buffers "[$driver getName] [[$driver getMaster] getName]"
-      set gate_net [[$driver findITerm A] getNet]
-      set driver [net_driver $gate_net]
-    }
-    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+    # Walk up from the pin to its gate, the gate's own buffer and the tree net that it hangs on
+    set gate [net_driver $gate_net]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
       error "file_clock_arrival: $full_name is not driven by a clock gate"
     }
-    set gate $driver
-    set leaf_net [[$gate findITerm CLK] getNet]
-    set leaf [net_driver $leaf_net]
-    if {$leaf eq ""} {
-      error "file_clock_arrival: clock gate [$gate getName] has no driven clock"
+    # A gate that hangs straight on the tree, as up to release 1.2, has no buffer of its own.
+    set hang_net [[$gate findITerm CLK] getNet]
+    set buffer [net_driver $hang_net]
+    if {$buffer ne "" && [string match clkbuf_file_* [$buffer getName]]} {
+      set buffer_cell [[$buffer getMaster] getName]
+      set hang_net [[$buffer findITerm A] getNet]
+    } else {
+      set buffer_cell none
+    }
+    set hang_driver [net_driver $hang_net]
+    if {$hang_driver eq ""} {
+      error "file_clock_arrival: the buffer of clock gate [$gate getName] hangs on an undriven net"
     }
 
     # Split the arrival into the gate's clock, its arc and its wire
@@ -137,14 +186,16 @@ foreach inst [$block getInsts] {
     set gate_clock [pin_value [get_pins [$gate getName]/CLK] arrival]
     set gate_output [pin_value [get_pins [$gate getName]/GCLK] arrival]
     lassign [net_length [[$gate findITerm GCLK] getNet]] gate_length length_kind
-    lassign [net_length $leaf_net] leaf_length
-    set fanout [expr {[llength [$leaf_net getITerms]] - 1}]
-    set row [list $tag [string map {\\ ""} $full_name] $arrival $register_mean [expr {$arrival - $register_mean}] \
-      [pin_value $pin slew] $gate_clock [expr {$gate_output - $gate_clock}] [expr {$arrival - $gate_output}] \
-      [string map {\\ ""} [$gate getName]] [expr {[llength $buffers] ? [join $buffers ,] : "none"}] $gate_length \
-      [$leaf getName] [[$leaf getMaster] getName] $leaf_length $fanout $length_kind]
+    set inputs [port_inputs $inst $pin_name]
+    lassign [earliest_launch $inputs] launch_register launch
+    set row [list $tag [string map {\\ ""} $full_name] $arrival $launch [expr {$arrival - $launch}] \
+      $register_mean [expr {$arrival - $register_mean}] [pin_value $pin slew] $gate_clock \
+      [expr {$gate_output - $gate_clock}] [expr {$arrival - $gate_output}] \
+      [worst_slack $inputs max] [worst_slack $inputs min] [string map {\\ ""} $launch_register] \
+      [string map {\\ ""} [$gate getName]] $buffer_cell $gate_length [$hang_net getName] \
+      [$hang_driver getName] [[$hang_driver getMaster] getName] $length_kind]
     lappend rows $row
-    puts $file [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%s\t%s\t%.1f\t%s\t%s\t%.1f\t%d\t%s" {*}$row]
+    puts $file [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%s\t%s\t%s\t%.1f\t%s\t%s\t%s\t%s" {*}$row]
   }
 }
 close $file
@@ -155,11 +206,20 @@ if {[llength $rows] != 36} {
 
 # Print the pins, latest first
 foreach row [lsort -real -decreasing -index 4 $rows] {
-  lassign $row - name arrival - offset slew gate_clock arc wire - buffers gate_length leaf leaf_cell leaf_length fanout kind
-  puts [format "file_clock_arrival: %s %s arrival %.1f offset %+.1f slew %.1f gate clk %.1f arc %.1f wire %.1f net %.1f um (%s) leaf %s %s %.1f um fanout %d buffers %s" \
-    $tag $name $arrival $offset $slew $gate_clock $arc $wire $gate_length $kind $leaf $leaf_cell $leaf_length $fanout $buffers]
+  lassign $row - name arrival launch offset - mean_offset slew gate_clock arc wire setup hold launch_register - buffer gate_length hang_net
+  puts [format "file_clock_arrival: %s %s arrival %.1f offset %+.1f from %s (%+.1f from the mean) slew %.1f gate clk %.1f arc %.1f wire %.1f setup %.1f hold %.1f buffer %s on %s" \
+    $tag $name $arrival $offset $launch_register $mean_offset $slew $gate_clock $arc $wire $setup $hold $buffer $hang_net]
 }
+
+# Check the band
 set offsets [lmap row $rows {lindex $row 4}]
-puts [format "file_clock_arrival: %s 36 file clock pins, offset from the register mean %.1f to %.1f ps" $tag \
-  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+set earliest [lindex [lsort -real -index 4 $rows] 0]
+puts [format "file_clock_arrival: %s earliest pin %s at %+.1f ps, its file's worst input setup slack %.1f ps" $tag \
+  [lindex $earliest 1] [lindex $earliest 4] [lindex $earliest 11]]
+puts [format "file_clock_arrival: %s 36 file clock pins, offset from their earliest launching register %+.1f to %+.1f ps, band %+.0f to %+.0f ps" \
+  $tag [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $band_low $band_high]
 puts "file_clock_arrival: wrote $output"
+set outside [llength [lsearch -all -inline -not [lmap offset $offsets {expr {$offset >= $band_low && $offset <= $band_high}}] 1]]
+if {$outside > 0} {
+  error "file_clock_arrival: $tag $outside file clock pins outside the band of $band_low to $band_high ps"
+}
