@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 # BUFx16f there, because its input loads the level above.
 proc clock_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner $pin]
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {![regexp {\(core_clk \^\) r (-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?):(-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?)} $text -> early late]} {
     error "eco: no clock arrival found at [get_full_name $pin]"
   }
   return [expr {($early + $late) / 2.0}]

@@ -40,7 +40,7 @@ proc read_violations {report_file} {
       set last [lindex $violations end]
       dict set last sources [string trim $sources]
       lset violations end $last
-    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+    } elseif {[regexp {bbox = \(\s*(-?[0-9]+(?:\.[0-9]+)?),\s*(-?[0-9]+(?:\.[0-9]+)?)\s*\) - \(\s*(-?[0-9]+(?:\.[0-9]+)?),\s*(-?[0-9]+(?:\.[0-9]+)?)\s*\)} $line -> x1 y1 x2 y2]} {
       set last [lindex $violations end]
       dict set last box [list $x1 $y1 $x2 $y2]
       lset violations end $last

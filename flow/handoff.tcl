@@ -75,7 +75,7 @@ set lef [open $lef_file]
 set lef_lines [split [read $lef] \n]
 close $lef
 set size_line [lsearch -inline -regexp $lef_lines {^\s*SIZE\s}]
-if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $size_line -> width height]} {
+if {![regexp {SIZE\s+([0-9]+(?:\.[0-9]+)?)\s+BY\s+([0-9]+(?:\.[0-9]+)?)} $size_line -> width height]} {
   error "handoff: no SIZE in $lef_file"
 }
 set in_obstruction 0
@@ -90,7 +90,7 @@ foreach line $lef_lines {
   } elseif {[regexp {^\s*END\s*$} $line]} {
     set in_obstruction 0
   }
-  if {$in_obstruction && [regexp {^(\s*)RECT\s+0\s+0\s+([0-9.]+)\s+([0-9.]+)\s*;} $line -> indent x1 y1]
+  if {$in_obstruction && [regexp {^(\s*)RECT\s+0\s+0\s+([0-9]+(?:\.[0-9]+)?)\s+([0-9]+(?:\.[0-9]+)?)\s*;} $line -> indent x1 y1]
       && $x1 == $width && $y1 == $height} {
     foreach box $l_boxes {
       lappend reshaped "${indent}RECT  [join $box " "] ;"

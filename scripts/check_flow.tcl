@@ -499,8 +499,8 @@ foreach {item side} {setup max hold min} {
       set_mode $mode
       with_output_to_variable worst_text [list report_worst_slack -$side -digits 2]
       with_output_to_variable total_text [list report_tns -$side -digits 2]
-      if {![regexp "worst slack $side (-?\[0-9.\]+)" $worst_text -> slack]
-          || ![regexp "tns $side (-?\[0-9.\]+)" $total_text -> negative]} {
+      if {![regexp [format {worst slack %s (-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?)} $side] $worst_text -> slack]
+          || ![regexp [format {tns %s (-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?)} $side] $total_text -> negative]} {
         error "no slack read from '[string trim $worst_text]' and '[string trim $total_text]'"
       }
       lappend worst $slack

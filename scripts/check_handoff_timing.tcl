@@ -81,7 +81,7 @@ set unread {}
 set unconstrained {}
 set listing 0
 foreach line [split $text \n] {
-  if {[regexp {There are (\d+) unconstrained endpoints} $line]} {
+  if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $line]} {
     set listing 1
   } elseif {$listing && [regexp {^\s+(\S+)\s*$} $line -> name]} {
     set port [get_ports -quiet $name]
@@ -109,7 +109,7 @@ if {![llength $unconstrained]} {
 # Read the worst slacks
 proc worst {side} {
   set text [captured report_worst_slack -$side -digits 4]
-  if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} {
+  if {![regexp {worst slack \S+ (-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?)} $text -> slack]} {
     error "handoff_check: no worst slack in '$text'"
   }
   return $slack

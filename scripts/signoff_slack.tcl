@@ -20,7 +20,7 @@ foreach item $items {
     if {![regexp {^(output_)?(setup|hold)/([a-z]+)/([A-Z]+)$} [dict get $item name] -> output kind mode corner]} {
         continue
     }
-    if {![regexp {^(-?[0-9.eE+-]+) ns} [dict get $item text] -> slack]} {
+    if {![regexp {^(-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?) ns} [dict get $item text] -> slack]} {
         puts stderr "signoff_slack: no slack in '[dict get $item text]'"
         exit 1
     }

@@ -105,7 +105,7 @@ proc read_log {path run} {
             dict set log case_events $events
             dict set log case_alternative [expr {$alternative ne ""}]
         } elseif {[string match "FIGURE*" $line]} {
-            if {![regexp {^FIGURE (\w+) (-?[0-9.]+)$} $line -> figure value]} {
+            if {![regexp {^FIGURE (\w+) (-?[0-9]+(?:\.[0-9]+)?)$} $line -> figure value]} {
                 fail "unparsed line in $path: $line"
             }
             dict set log figures $figure $value
@@ -296,7 +296,7 @@ if {$coverage ne ""} {
             fail "the coverage check of $report_path has no $measure item"
         }
         lassign [dict get $coverage_items $measure] status text
-        if {![regexp {^([0-9.]+) % \(at least ([0-9.]+)\), (\d+) of (\d+) covered(?:; not ([^;]+))?} $text -> share bar covered points missed]} {
+        if {![regexp {^([0-9]+(?:\.[0-9]+)?) % \(at least ([0-9]+(?:\.[0-9]+)?)\), (\d+) of (\d+) covered(?:; not ([^;]+))?} $text -> share bar covered points missed]} {
             fail "unparsed coverage item $measure: $text"
         }
         if {$missed eq ""} {
@@ -319,7 +319,7 @@ if {$mutants ne ""} {
             fail "the mutants check of $report_path has no $set item"
         }
         lassign [dict get $mutant_items $set] status text
-        if {![regexp {^([0-9.]+) % \(at least ([0-9.]+)\), (\d+) of (\d+) caught \((\d+) others proved equivalent\)} $text -> share bar caught drawn equivalent]} {
+        if {![regexp {^([0-9]+(?:\.[0-9]+)?) % \(at least ([0-9]+(?:\.[0-9]+)?)\), (\d+) of (\d+) caught \((\d+) others proved equivalent\)} $text -> share bar caught drawn equivalent]} {
             fail "unparsed mutants item $set: $text"
         }
         lappend mutant_rows [list $label "$caught of $drawn" $equivalent "$share%" "$bar%" $status]
