@@ -30,7 +30,7 @@ help:
 	@echo "make handoff          GDS, LEF, Liberty, netlists, SPEF and SDC in $(BUILD)/handoff"
 	@echo "make handoff-check    read every hand-off view back as a chip team would"
 	@echo "make handoff-update   copy the abstract and timing models into handoff/ for a release"
-	@echo "make file-clock-arrival  register file clock pins against the register mean (FILE_CLOCK_CORNER=SS)"
+	@echo "make file-clock-arrival  register file clock pins against their band (FILE_CLOCK_CORNER=SS or FF)"
 	@echo "make clock-report     clock insertion delay and skew at each corner"
 	@echo "make integration-tables  pin and clock tables of the integration notes"
 	@echo "make check-flow       the flow's own stop conditions on the finished layout"
@@ -109,9 +109,9 @@ clock-report: $(CLOCK_REPORTS)
 	@cat $^ | sort -u -r | column -t
 
 $(HANDOFF_DIR)/clock_%.tsv: scripts/clock_report.tcl flow/settings.tcl $(BUILD)/finish/$(TOP).odb \
-                            $(HANDOFF_PARASITICS) $(HANDOFF_DIR)/$(TOP)_func.sdc
+                            $(HANDOFF_PARASITICS) $(HANDOFF_DIR)/$(TOP)_func_%.sdc
 	@set -o pipefail; $(PNR_TCL) scripts/clock_report.tcl $* $(BUILD)/finish/$(TOP).odb $(HANDOFF_PARASITICS) \
-	    $(HANDOFF_DIR)/$(TOP)_func.sdc $@ 2>&1 | tee $(HANDOFF_DIR)/clock_$*.log | grep --line-buffered "^clock_report:"
+	    $(HANDOFF_DIR)/$(TOP)_func_$*.sdc $@ 2>&1 | tee $(HANDOFF_DIR)/clock_$*.log | grep --line-buffered "^clock_report:"
 
 # Read-back of the hand-off views
 # The netlist, SPEF and SDCs are timed in OpenSTA, as sign-off times them. The router's timer takes the
@@ -123,8 +123,7 @@ HANDOFF_CHECK_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
 HANDOFF_CHECK_GDS ?= $(HANDOFF_DIR)/$(TOP).gds
 HANDOFF_CHECK_NETLIST ?= $(HANDOFF_DIR)/$(TOP).v
 HANDOFF_CHECK_SPEF ?= $(HANDOFF_PARASITICS)
-HANDOFF_CHECK_SDC_func ?= $(HANDOFF_DIR)/$(TOP)_func.sdc
-HANDOFF_CHECK_SDC_shift ?= $(HANDOFF_DIR)/$(TOP)_shift.sdc
+HANDOFF_CHECK_SDC_DIR ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_LIB_SS ?= $(HANDOFF_DIR)/$(TOP)_SS.lib
 HANDOFF_CHECK_LIB_TT ?= $(HANDOFF_DIR)/$(TOP)_TT.lib
 HANDOFF_CHECK_LIB_FF ?= $(HANDOFF_DIR)/$(TOP)_FF.lib
@@ -171,7 +170,7 @@ $(HANDOFF_CHECK_DIR)/timing_%.tsv: handoff $(HANDOFF_CHECK_SEQUENTIAL) FORCE
 	@mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
 	echo "handoff_check: timing $$mode $$corner, log in $(HANDOFF_CHECK_DIR)/timing_$*.log"; \
 	set -o pipefail; $(STA_TCL) scripts/check_handoff_timing.tcl $$mode $$corner $(HANDOFF_CHECK_NETLIST) \
-	    $(HANDOFF_CHECK_SPEF) $(HANDOFF_CHECK_SDC_$(firstword $(subst _, ,$*))) $(HANDOFF_CHECK_REFERENCE) $@ \
+	    $(HANDOFF_CHECK_SPEF) $(HANDOFF_CHECK_SDC_DIR)/$(TOP)_$*.sdc $(HANDOFF_CHECK_REFERENCE) $@ \
 	    $(HANDOFF_CHECK_TOLERANCE) $(HANDOFF_CHECK_LIBERTY) 2>&1 | tee $(HANDOFF_CHECK_DIR)/timing_$*.log \
 	    | grep --line-buffered "^handoff_check:"
 
@@ -238,7 +237,7 @@ drc-compare: $(DRC_RULES_DIR)/rules.tsv
 FILE_CLOCK_CORNER ?= SS
 
 .PHONY: file-clock-arrival
-file-clock-arrival: $(BUILD)/finish/$(TOP).odb $(HANDOFF_PARASITICS) $(HANDOFF_DIR)/$(TOP)_func.sdc
+file-clock-arrival: $(BUILD)/finish/$(TOP).odb $(HANDOFF_PARASITICS) $(HANDOFF_DIR)/$(TOP)_func_$(FILE_CLOCK_CORNER).sdc
 	@mkdir -p $(BUILD)/file_clock
 	@set -o pipefail; $(PNR_TCL) scripts/file_clock_arrival.tcl $(FILE_CLOCK_CORNER) $^ \
 	    $(BUILD)/file_clock/file_clock_$(FILE_CLOCK_CORNER).tsv 2>&1 \

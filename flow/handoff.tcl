@@ -124,25 +124,6 @@ write_verilog -remove_cells $physical_only $handoff_dir/$top.v
 write_verilog -include_pwr_gnd $handoff_dir/${top}_power.v
 report_time "netlists $handoff_dir/$top.v and $handoff_dir/${top}_power.v" $start
 
-# Read the parasitics
-# Each port budget counts from the register nearest the mean clock arrival, and the nearest one is
-# only found with the wires loaded.
-set start [clock milliseconds]
-read_spef $handoff_dir/$top.spef
-report_time "parasitics $handoff_dir/$top.spef read" $start
-
-# Write the constraints of each mode
-set start [clock milliseconds]
-set ::clock_tree_built 1
-foreach mode {func shift} {
-  read_sdc -mode $mode constraints/$mode.sdc
-}
-foreach mode {func shift} {
-  set_mode $mode
-  write_sdc $handoff_dir/${top}_$mode.sdc
-}
-report_time "constraints $handoff_dir/${top}_func.sdc and $handoff_dir/${top}_shift.sdc" $start
-
 # Copy the layout
 # The copy keeps the original's date, so it is dated anew, or make would take it for older than its inputs.
 set start [clock milliseconds]
