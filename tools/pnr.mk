@@ -56,11 +56,12 @@ $(BUILD)/finish/$(TOP).v $(BUILD)/finish/$(TOP).gds: $(BUILD)/finish/$(TOP).def 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_PARASITICS := $(HANDOFF_DIR)/$(TOP).spef
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _power.v _func.sdc _shift.sdc .gds)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _power.v .gds)
+HANDOFF_CONSTRAINTS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 EXTRACTOR ?= openroad
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_PARASITICS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_PARASITICS) $(HANDOFF_CONSTRAINTS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 
 $(HANDOFF_PARASITICS): $(BUILD)/finish/$(TOP).def flow/settings.tcl flow/handoff_parasitics.tcl
 	@mkdir -p $(HANDOFF_DIR)
@@ -69,13 +70,20 @@ $(HANDOFF_PARASITICS): $(BUILD)/finish/$(TOP).def flow/settings.tcl flow/handoff
 	    || { tail -n 20 $(HANDOFF_DIR)/parasitics.log; echo "pnr: hand-off parasitics failed"; exit 1; }
 	@grep "^handoff:" $(HANDOFF_DIR)/parasitics.log
 
-$(HANDOFF_VIEWS) &: $(BUILD)/finish/$(TOP).odb $(BUILD)/finish/$(TOP).gds $(HANDOFF_PARASITICS) flow/settings.tcl flow/handoff.tcl \
-                    constraints/func.sdc constraints/shift.sdc
+$(HANDOFF_VIEWS) &: $(BUILD)/finish/$(TOP).odb $(BUILD)/finish/$(TOP).gds flow/settings.tcl flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "pnr: writing the hand-off views, log in $(HANDOFF_DIR)/handoff.log"
 	@$(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_DIR)/handoff.log; echo "pnr: hand-off views failed"; exit 1; }
 	@grep "^handoff:" $(HANDOFF_DIR)/handoff.log
+
+# Each corner's constraints count the port budgets from that corner's register mean, in a session of their own.
+$(HANDOFF_DIR)/$(TOP)_func_%.sdc $(HANDOFF_DIR)/$(TOP)_shift_%.sdc: $(BUILD)/finish/$(TOP).odb $(HANDOFF_PARASITICS) \
+                    flow/settings.tcl flow/handoff_constraints.tcl constraints/func.sdc constraints/shift.sdc
+	@echo "pnr: writing the $* hand-off constraints, log in $(HANDOFF_DIR)/constraints_$*.log"
+	@$(PNR_TCL) flow/handoff_constraints.tcl $* > $(HANDOFF_DIR)/constraints_$*.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/constraints_$*.log; echo "pnr: $* hand-off constraints failed"; exit 1; }
+	@grep "^handoff:" $(HANDOFF_DIR)/constraints_$*.log
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_PARASITICS) flow/settings.tcl flow/handoff_timing.tcl constraints/func.sdc
 	@echo "pnr: writing the $* timing model, log in $(HANDOFF_DIR)/timing_$*.log"
