@@ -13,7 +13,8 @@ constraints and the run records before it was taken. The rows from R11-1 on
 come from one reading of the plan's release 1.1 change, the clock gates on
 the register files' ports, held before the change was made, and the rows
 from R12-1 on from one reading of release 1.2's decap and spare cells,
-held the same way. Each row gives the
+held the same way, and the rows from R13-1 on from one reading of release
+1.3's change to the file clock gates and the setup margin. Each row gives the
 failing case, its severity, the fix that the specification now carries or the
 reason for none, and the test or run that covers it. The runs are listed in
 ``runs/``, and the bench runs are named by their ``+test`` value.
@@ -374,3 +375,63 @@ reason for none, and the test or run that covers it. The runs are listed in
        that release 1.1 lacks and traces each rise to its cells.
      - That run, recorded rule by rule (run record "DRC by rule"), and
        sign-off's ``drc`` check.
+   * - R13-1
+     - Release 1.3: with both corners loaded, the timer gives a clock behind
+       a gate the slow corner's latency at FF, so a gate arc taken as a
+       difference of arrivals reads about 90 ps at FF against 22 ps, and
+       every gate would climb to the trunk. Release 1.2's own pattern read a
+       53.5 ps arc as 5 ps.
+     - flow
+     - The clock tree step reads each arc from the delay calculation with a
+       pattern that takes the whole number, and the gate-to-pin wire from
+       the delay calculation of that net. A guard compares the SS arc with
+       the arrival difference at SS, with the derates set aside, and stops
+       on a mismatch over 1 ps. The other patterns that read numbers from
+       reports were searched and eleven made strict.
+     - The guard stopping the step with release 1.2's pattern (4.00 ps read
+       against 46.68 ps), and ``make file-clock-arrival`` at SS and FF on the
+       finished layout (run record "Release 1.3").
+   * - R13-2
+     - Release 1.3: one level of the tree is 40 to 60 ps at SS, so climbing
+       whole levels lands a pin tens of ps from its aim, and the block's
+       mean is the wrong reference for a file's input hold.
+     - flow
+     - Each gate tries the free-running nets above the registers that launch
+       into its port with seven buffer sizes and keeps the pair nearest the
+       aim, against the earliest launching register. The specification
+       gives the aim and a band at SS and FF, each wider than a level, and
+       ``make file-clock-arrival`` fails outside it.
+     - ``make file-clock-arrival`` failing on release 1.2's layout (28 pins
+       outside at SS, 19 at FF) and passing on release 1.3's, and sign-off's
+       hold at FF (run record "Release 1.3").
+   * - R13-3
+     - Release 1.3: an ICGx8DC clock pin loads a net like seven ``BUFx8``
+       inputs, and the tree builder never saw the gates, so gates hung
+       higher slow every register under that net, with 6.5 ps of port skew
+       headroom left.
+     - flow
+     - Each gate is driven by a buffer of its own, placed beside the hang
+       net's load nearest the gate, so the tree takes one small pin and no
+       long stub. The step reports port register skew and every gate's clock
+       pin slew at SS after the gates are hung and stops past sign-off's bars.
+     - That stop in the clock tree step, and sign-off checks ``clocks`` and
+       ``electrical`` (run record "Release 1.3").
+   * - R13-4
+     - Release 1.3: setup at SS fell to +4.44 ps in sign-off and +0.16 ps in
+       the router's timer, because the repair stages fix setup only to zero,
+       and the plan had frozen the decap that its first fix would move.
+     - timing
+     - The clock tree and global route stages repair setup to a 15 ps
+       margin in the router's timer and the ECO stage to 8 ps, with the cost
+       in cells, power and hold in the record. Decap keeps release 1.2's
+       places, since the margin met the targets without moving it.
+     - Sign-off's ``slack`` check, the decap report and the DRC comparison
+       against release 1.2 (run record "Release 1.3").
+   * - R13-5
+     - Release 1.3: a test that feeds each report parser a saved report is a
+       test of the build scripts, which the requirements put out of scope,
+       and the saved reports are the tools' own output.
+     - conflict
+     - No parser tests. The guard of R13-1 and the arrival script on the
+       finished layout are the evidence.
+     - The guard and ``make file-clock-arrival`` (run record "Release 1.3").

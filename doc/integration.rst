@@ -8,14 +8,14 @@ resets and scan on its top edge. This page gives what you need to place it,
 power it, clock it and time it. The ports and registers are in the interface
 document, and the function is in the specification.
 
-The figures come from the layout of release 1.2, the layout of 01:36 that
-``make signoff`` built in a clean clone for sign-off 10 (record "Release
-1.2"), and from the hand-off views that ``make handoff`` wrote from it.
-Release 1.2 keeps release 1.1's outline, pins, ports, constraints and clock
-gating, and adds decap and spare cells to the rows. Its placement and clock
-tree were built anew around them, so the clock insertion delays, the power
-and the drop given here are release 1.2's. The tables marked as generated
-are written by ``make integration-tables``
+The figures come from the layout of release 1.3, the layout that ``make
+signoff`` built in a clean clone for sign-off 11 (record "Release 1.3"),
+and from the hand-off views that ``make handoff`` wrote from it. Release 1.3
+keeps release 1.2's outline, pins, ports, constraints, clock gating, decap
+and spare cells. It drives each SRAM clock gate from a buffer of its own and
+repairs setup to a margin, so the clock insertion delays, the SRAM clock
+pins and the timing models given here are release 1.3's. The tables marked
+as generated are written by ``make integration-tables``
 (``scripts/integration_tables.py``) from the finished DEF, the scan chain
 file and the clock reports.
 
@@ -37,7 +37,7 @@ Bounding box        244.080 x 196.560 um
 Notch, lower left   73.440 x 69.120 um
 Notch inner corner  (73.440, 69.120) um
 Area of the L       42,900.2 um2
-Layout              finished DEF, sha256 8efa8e1c390d
+Layout              finished DEF, sha256 0a1aea374799
 ==================  =================================
 
 .. generated-end outline
@@ -168,20 +168,35 @@ clock pins are listed apart, because the port budgets do not count from them.
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
 Clock         Corner  Registers  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Early, late mean (ps)  SRAM clock pins (ps)
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
-``core_clk``  SS      27307      250.0     266.5      297.2     47.1       246.2, 286.7           269.7 to 299.2
-``core_clk``  TT      27307      190.4     203.9      230.0     39.7       188.8, 218.9           207.0 to 226.1
-``core_clk``  FF      27307      155.6     168.4      192.3     36.7       156.4, 180.5           171.4 to 185.0
-``cfg_clk``   SS      59         54.1      54.4       54.7      0.6        49.7, 59.1             none
-``cfg_clk``   TT      59         39.7      40.0       40.4      0.7        36.7, 43.3             none
-``cfg_clk``   FF      59         32.0      32.3       32.7      0.7        29.7, 34.8             none
+``core_clk``  SS      27307      250.2     264.0      281.4     31.2       244.1, 283.9           241.9 to 276.6
+``core_clk``  TT      27307      190.3     202.0      216.3     26.0       187.2, 216.8           183.0 to 209.8
+``core_clk``  FF      27307      155.3     166.9      179.4     24.1       155.0, 178.8           150.0 to 171.7
+``cfg_clk``   SS      59         54.1      54.4       54.6      0.5        49.7, 59.1             none
+``cfg_clk``   TT      59         39.7      40.0       40.3      0.6        36.7, 43.3             none
+``cfg_clk``   FF      59         32.0      32.2       32.6      0.7        29.7, 34.8             none
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
 
 .. generated-end clocks
 
-Release 1.2's registers see ``core_clk`` earlier than release 1.1's: the
-mean insertion delay is 266.5 ps at SS, 203.9 ps at TT and 168.4 ps at FF,
-against 291.3, 216.4 and 174.1 ps. Take the new figures, and the hand-off
-models of release 1.2 in ``handoff/``, which carry them.
+Release 1.3's registers see ``core_clk`` a little earlier than release
+1.2's, and closer together: the mean insertion delay is 264.0 ps at SS,
+202.0 ps at TT and 166.9 ps at FF, against 266.5, 203.9 and 168.4 ps, and
+the skew is 31.2 ps at SS against 47.1 ps. Take the new figures, and the
+hand-off models of release 1.3 in ``handoff/``, which carry them.
+
+Each SRAM clock pin is placed against the registers that launch into its
+port (address, data and enable), not against the mean, because the earliest
+of them sets the port's hold. The table gives the offset of the 36 SRAM
+clock pins from their earliest launching register on the hand-off SPEF
+(``make file-clock-arrival``). No pin arrives more than 10 ps after it at
+any corner, so the SRAMs' inputs keep their hold without help from the chip.
+
+======  ======================  ======================  ================
+Corner  Earliest pin (ps)       Latest pin (ps)         Band (ps)
+======  ======================  ======================  ================
+SS      -24.5                   +5.7                    -55 to +10
+FF      -17.6                   +1.0                    -35 to +10
+======  ======================  ======================  ================
 
 Balance your clock tree to the mean, so that the chip's registers that talk
 to the block see each clock as late as the block's own registers do. The port
@@ -247,21 +262,23 @@ any cell:
 
 With these derates the one-instance top gives every port group within 0.72 ps
 of the flat analysis at SS, TT and FF (run record "Hand-off views", section
-"Read-back on the layout of release 1.2"). Without them, on release 1.0's
+"Read-back on the layout of release 1.3"). Without them, on release 1.0's
 layout, the jet outputs read up to 22.7 ps and the register outputs up to
 12.1 ps better than the netlist, at SS, for setup and for hold alike (same
 record, section "One-instance top"); that run was not repeated on releases
-1.1 and 1.2. The model leaves out the path exceptions inside the
+1.1 to 1.3. The model leaves out the path exceptions inside the
 block that end on a register, which touch no port arc.
 
-The SDCs time the outputs against one register's clock pin
-(``-reference_pin``). OpenSTA, which sign-off uses, takes that pin's late
+Each corner has its own SDCs, because each port budget counts from the
+register nearest the mean clock arrival at that corner, and that register
+differs between corners. Time each corner with its own SDC. The SDCs time the
+outputs against that register's clock pin (``-reference_pin``). OpenSTA, which sign-off uses, takes that pin's late
 arrival for the setup of an output and its early arrival for the hold. The
 flat output slacks of the SDCs are therefore optimistic against a chip-side
-clock at the mean with the same derates, by 40.6 ps for setup and 40.2 ps
-for hold on the jet outputs at SS, and by 9.8 and 9.3 ps on the register
+clock at the mean with the same derates, by 40.3 ps for setup and 39.9 ps
+for hold on the jet outputs at SS, and by 9.8 and 9.4 ps on the register
 outputs. The run record "Hand-off views", section "Read-back on the layout
-of release 1.2", gives these figures for every corner.
+of release 1.3", gives these figures for every corner.
 Judge the outputs on the models with your own clock.
 
 Resets
@@ -472,14 +489,14 @@ Pads                  16 um, two M9 straps of the pad's rail under each
 Bumps over the block  26 per rail, none over the notch
 Feed points           4 um apart along every M9 strap of the rail under
                       a pad, 208 per rail
-Static drop           VDD 1.53% (10.7 mV), VSS 1.42% (9.96 mV) of 0.70 V,
-                      at 132.4 mW, TT, the workload (sign-off 10)
+Static drop           VDD 1.71% (12.0 mV), VSS 1.43% (10.0 mV) of 0.70 V,
+                      at 133.3 mW, TT, the workload (sign-off 12)
 Limit                 3% of the supply per rail
 ====================  ====================================================
 
-The rows hold 87,302 decap cells, 92.0% of the row area that the standard
+The rows hold 91,088 decap cells, 91.3% of the row area that the standard
 cells, taps and spares leave free and at least one in every 20 um tile with
-rows. Their capacitance between ``VDD`` and ``VSS`` is about 177.6 pF at TT,
+rows. Their capacitance between ``VDD`` and ``VSS`` is about 175.3 pF at TT,
 an estimate from the kit's pre-layout transistor netlists (``make
 decap-capacitance``). The decap cells have no Liberty view, so the block's
 power and drop figures leave them out.
@@ -509,8 +526,12 @@ File                            Contents
 ``gambrel_jf_power.v``          netlist with scan and supplies, every
                                 instance
 ``gambrel_jf.spef``             parasitics, one file for every corner
-``gambrel_jf_func.sdc``         functional mode constraints
-``gambrel_jf_shift.sdc``        scan shift constraints
+``gambrel_jf_func_SS.sdc``,     functional mode constraints at SS, TT and
+``_func_TT.sdc``,               FF
+``_func_FF.sdc``
+``gambrel_jf_shift_SS.sdc``,    scan shift constraints at SS, TT and FF
+``_shift_TT.sdc``,
+``_shift_FF.sdc``
 ``gambrel_jf_SS.lib``,          timing models at SS (0.63 V, 100 C), TT and
 ``_TT.lib``, ``_FF.lib``        FF
 ==============================  ============================================
@@ -531,5 +552,5 @@ budgets and timing models" describes.
 The SRAMs have only a typical timing and power view in the kit. Every figure
 that rests on them is an estimate: the setup and hold slack of paths through
 them, the clock arrival at their pins, the block's power (75.7 of the
-132.4 mW, sign-off 10) and the static drop. The hand-off SPEF is extracted by the same extractor
+133.3 mW, sign-off 12) and the static drop. The hand-off SPEF is extracted by the same extractor
 and rules as sign-off, from the same DEF.

@@ -249,6 +249,41 @@ every corner. At 18 lanes the raw store's read gates sit behind the pass
 clock gate. The ports, the schedule, the latency and the throughput are those
 of release 1.0.
 
+From release 1.3 each file clock gate is driven by a small buffer of its
+own, and only that buffer's input hangs on the free-running tree, so the
+tree takes one buffer pin where it would have taken the gate's, which loads
+a net as much as seven ``BUFx8`` inputs. The buffer stands beside the load of
+its hang net that is nearest its gate, so the tree's net gets no long stub.
+The clock tree step hangs each gate as follows:
+
+- The hang points are the free-running nets above the registers that launch
+  into the file's port (its address, data and enable registers), from their
+  leaves up to the root.
+- Each candidate net is tried with each buffer from ``BUFx2`` to ``BUFx12``,
+  because a whole level of the tree is 40 to 60 ps at SS and the buffer's
+  size sets the pin between the levels.
+- The file clock pin's offset counts from the earliest register that
+  launches into its port, because that register sets the file's input hold.
+- The gate keeps the pair whose offsets at SS and FF are nearest the aim,
+  among those whose gate clock pin slews at most 50 ps at SS.
+
+======  =======  =================
+Corner  Aim      Band
+======  =======  =================
+SS      -10 ps   -55 ps to +10 ps
+FF      -5 ps    -35 ps to +10 ps
+======  =======  =================
+
+Each band is wider than one level of the tree at its corner, and no pin may
+arrive more than 10 ps after its earliest launching register. The step reads
+each gate's arc from the delay calculation and its output wire from the
+delay calculation of that net, and stops when the arc differs by more than
+1 ps from the gate's arrival difference at SS, when a pin leaves its band,
+when a port register sits more than 5% of the period from the register mean
+at SS, or when a gate's clock pin slews past 60 ps at SS. ``make
+file-clock-arrival`` times each pin on the finished layout at one corner and
+fails when a pin leaves that corner's band.
+
 Schedule
 --------
 
@@ -422,9 +457,9 @@ estimated 3.08%, more than any later change to the core grid. The grid is
 that of release 1.0.
 
 The static drop limit is 3% per rail of the 0.7 V supply that the drop
-analysis uses, which is 21 mV. Sign-off 10 gave 1.53% (10.7 mV) on VDD and
-1.42% (9.96 mV) on VSS at release 1.2, margins of 1.47% and 1.58% of the
-supply. Release 1.1 gave 1.60% and 1.39% (sign-off 8), and release 1.0
+analysis uses, which is 21 mV. Sign-off 12 gave 1.71% (12.0 mV) on VDD and
+1.43% (10.0 mV) on VSS at release 1.3, margins of 1.29% and 1.57% of the
+supply, and sign-off 10 gave 1.53% and 1.42% at release 1.2. Release 1.1 gave 1.60% and 1.39% (sign-off 8), and release 1.0
 2.73% and 2.14% (sign-off 5), with a margin of 0.27% on VDD.
 
 The chip's bumps stand on a 20 um grid centred on the die, with 16 um pads.
@@ -466,9 +501,9 @@ Spare cells                      about 0.5% of the placed cells, in groups on a
 ``make decap-capacitance`` gives each decap master's capacitance at TT from
 a circuit simulation of the kit's transistor netlist, and the block's total
 as an estimate. Decap cells stay out of the logic netlists, as filler does.
-On release 1.2's layout (sign-off 10) decap fills 92.0% of the free row area
-(87,302 cells, 15,555 um2) and stands in all 119 tiles with rows, about
-177.6 pF at TT. The router's check found no violation on the filled rows,
+On release 1.3's layout (sign-off 12) decap fills 91.3% of the free row area
+(91,088 cells, 15,489 um2) and stands in all 119 tiles with rows, about
+175.3 pF at TT. The router's check found no violation on the filled rows,
 so no decap was swapped. The kit's decap cells have no Liberty view, so
 the power and the drop analysis leave them out.
 

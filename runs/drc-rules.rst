@@ -257,6 +257,49 @@ and scan flops, while M1.S.2, M4.S.3, M4.S.4 and LIG.S.4-5 fell. Sign-off
 10's DRC check, on its own 100 windows, set aside 84,515 markers in the 12
 rules that stock blocks break too and found none in any other rule.
 
+Release 1.3
+-----------
+
+``make drc-rules`` (4 threads) checked release 1.3's layout on the same 21
+windows from 06:36 to 07:15 on 23 December, in a scratch build folder whose
+finished DEF equals that of the project's build folder and of sign-off 12's
+clean clone (sha256 ``0a1aea374799``). Of its 65,654 markers, 40,040 lay in
+the margins, and the other 25,614 lie in 13 rules, release 1.2's 12 and
+M4.S.4. ``make drc-compare DRC_BEFORE=R12 DRC_BEFORE_DEF=R12-DEF``, with
+release 1.2's run of 01:40 and sign-off 10's DEF, ended::
+
+    drc_compare: M4.S.4 has 2 markers after and none before
+    drc_compare: FAIL, 1 rules have markers that they had none of before: M4.S.4
+
+The total fell by 10 markers. Four rules rose and three fell:
+
+==============  ===========  ===========  ======================================
+Rule            Release 1.2  Release 1.3  Cells under the new markers
+==============  ===========  ===========  ======================================
+M1.S.2          1,358        1,376        ``SDFHx2`` and ``SDFHx3`` scan flops
+M4.S.3          2            4            ``OA222x2_R``, ``DECAPx2_R``
+M4.S.4          0            2            ``OA222x2_R``, ``DECAPx2_R``
+V5.M6.AUX.2     2,244        2,261        top-level wiring, decap, ``FAx1``
+LIG.S.4-5       1,271        1,246        (fell)
+M4.S.5          410          387          (fell)
+M5.S.5          74           73           (fell)
+==============  ===========  ===========  ======================================
+
+The two M4.S.4 markers, at (229.82, 52.10) and (229.61, 97.46) um, are the
+same kind as every M4.S.3 marker of both releases. Each lies between the tip
+of a power grid landing pad on M4 (0.216 x 0.024 um under an M5 strap, with
+its V3 and V4 cuts) and the tip of a signal wire on the adjacent M4 track,
+25 nm apart against the deck's 40 nm. M4.S.3 and M4.S.4 code the one rule
+of tip-to-tip spacing on adjacent tracks, M4.S.3 for two polygons and M4.S.4
+for one: after the deck widens every M4 shape by 48 nm across its track,
+the pad and the wire merge into one polygon when they overlap along the
+track. The router's rules do not hold this spacing, so its DRC check is
+clean and where such tips meet follows the routing. Release 1.1 had one
+M4.S.4 marker. This rule's new markers are a miss of release 1.3's
+comparison and stay open. M1.S.2 rose at scan flops that the repairs sized
+up (``SDFHx3`` from 4 to 39 markers in the windows), and V5.M6.AUX.2 at the
+wires over cells, as in release 1.2.
+
 Rules that stock blocks break
 -----------------------------
 

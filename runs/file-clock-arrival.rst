@@ -100,3 +100,83 @@ commands above. The fix belongs in ``flow/cts.tcl``: the arc must be read with
 a pattern whose first quantifier is greedy, or as the difference of the
 arrivals at ``GCLK`` and ``CLK``, and the gate-to-pin wire must be counted. No
 layout with such a fix has been built, so its offsets are not known.
+
+Release 1.3
+-----------
+
+Release 1.3 reads each gate's arc from ``report_dcalc`` with a pattern that
+takes the whole number, adds the gate-to-pin wire from the delay calculation
+of the gate's output net, and hangs each gate through a buffer of its own on
+the free-running net and buffer size that land its pin nearest the aim
+(specification, section "Scan and clock gating"). The arc is not taken as a
+difference of arrivals, as the paragraph above allowed: with both corners
+loaded the timer gives a clock behind a gate the slow corner's latency at FF
+(review row R13-1). Offsets now count from the earliest register that
+launches into the file's port. All runs below were made on 23 December 2026.
+
+The guard, seen to stop with release 1.2's pattern. The clock tree step of
+commit 542b23d, with only the arc pattern set back to release 1.2's, was run
+at 06:26 in a scratch folder on sign-off 10's placement and stopped at the
+first gate::
+
+    Error: cts.tcl, 517 cts: u_line_buffer.lane_group\[0\].delayed_rows.write_gate.gate arc read as 4.00 ps at SS, against 46.68 ps between its arrivals
+
+With the released pattern the guard passes on all 36 gates.
+
+The band, seen to fail on release 1.2's layout. ``make file-clock-arrival``
+of commit 542b23d was run at 06:25 on sign-off 10's finished layout and
+hand-off SPEF, with those files kept as built (``make -o``), at each corner::
+
+    file_clock_arrival: SS 36 file clock pins, offset from their earliest launching register -24.9 to +40.5 ps, band -55 to +10 ps
+    Error: file_clock_arrival.tcl, 225 file_clock_arrival: SS 28 file clock pins outside the band of -55 to 10 ps
+    file_clock_arrival: FF 36 file clock pins, offset from their earliest launching register -17.9 to +23.6 ps, band -35 to +10 ps
+    Error: file_clock_arrival.tcl, 225 file_clock_arrival: FF 19 file clock pins outside the band of -35 to 10 ps
+
+Release 1.3's layout. The clock tree step tried 1,001 hang points and ended
+with the pins -25.6 to +8.5 ps from their earliest launching registers at SS
+and -15.7 to +5.1 ps at FF on placement's estimate, port registers within
+14.6 ps of the mean at SS and the gates' clock pins slewing 21.3 to 48.2 ps
+at SS. It chose 20 ``BUFx6f``, 8 ``BUFx8``, 6 ``BUFx12`` and 2 ``BUFx4``. On
+the finished layout of 06:43 (DEF sha256 ``0a1aea374799``) with the hand-off
+SPEF, ``make file-clock-arrival`` passed at both corners::
+
+    file_clock_arrival: SS 36 file clock pins, offset from their earliest launching register -24.5 to +5.7 ps, band -55 to +10 ps
+    file_clock_arrival: FF 36 file clock pins, offset from their earliest launching register -17.6 to +1.0 ps, band -35 to +10 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - File clock pin
+     - Hang net, buffer
+     - SS / FF offset
+     - Arc, wire at SS
+     - Input setup at SS, hold at FF
+   * - ``u_raw_store.lane_group[0].odd_rows.macro/rclk``, latest
+     - ``clknet_2_0_0_core_clk``, ``BUFx12``
+     - +5.7 / +1.0 ps
+     - 43.4, 4.3 ps
+     - +317.9, +30.2 ps
+   * - ``u_line_buffer.lane_group[0].delayed_rows.macro/wclk``
+     - ``clknet_5_8_0_core_clk``, ``BUFx6f``
+     - +1.6 / -2.6 ps
+     - 42.3, 2.3 ps
+     - +373.5, +14.4 ps
+   * - ``u_raw_store.lane_group[2].odd_rows.macro/wclk``
+     - ``clknet_2_4_0_core_clk``, ``BUFx8``
+     - -21.8 / -15.1 ps
+     - 41.9, 8.6 ps
+     - +327.3, +23.9 ps
+   * - ``u_raw_store.lane_group[3].even_rows.macro/wclk``, earliest
+     - ``clknet_2_2_0_core_clk``, ``BUFx8``
+     - -24.5 / -17.6 ps
+     - 45.4, 3.6 ps
+     - +345.9, +16.3 ps
+
+The earliest pin, ``u_raw_store.lane_group[3].even_rows.macro/wclk``, has
++345.9 ps of setup slack into its file at SS, and the worst setup into any
+file is +266.6 ps at SS (``u_raw_store.lane_group[1].odd_rows``). The worst
+hold at a file input is +14.4 ps at FF. Against the register mean the pins
+lie -24.1 to +12.5 ps at SS, because a file's launching registers can sit on
+a leaf up to 30 ps from the mean. A pin's offset at SS on the step's
+estimate lies 6.9 ps below to 4.0 ps above its offset on the finished
+layout, well inside the band's room on either side of the aim.

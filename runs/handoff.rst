@@ -1,6 +1,63 @@
 Hand-off views
 ==============
 
+Read-back on the layout of release 1.3
+--------------------------------------
+
+On 23 December 2026, from 08:25 to 08:31, ``make handoff-check`` read back
+the views of release 1.3's layout of 06:43 in the project's build folder
+(finished DEF sha256 ``0a1aea374799``, equal to that of sign-off 12's layout
+of 07:24) against sign-off 12 (``runs/signoff-12-slack.txt``), and ended::
+
+    handoff_check: PASS, every view read back
+
+Release 1.3 writes the hand-off SDCs of each corner in a session of their
+own (``gambrel_jf_func_SS.sdc`` and so on), and the read-back times each
+corner with its own. With the single SDC written at SS, an earlier read-back
+on the same layout missed at FF: it timed the ports against SS's register
+nearest the mean, whose early arrival lies 1.7 ps before FF's mean, and read
+setup 2.20 ps and hold 1.34 ps under sign-off, which picks that register
+anew at each corner.
+
+The timing read-back, within its 2 ps tolerance:
+
+=====  ======  ===============  ================  ==============  ===============
+Mode   Corner  Setup, sign-off  Setup, read-back  Hold, sign-off  Hold, read-back
+=====  ======  ===============  ================  ==============  ===============
+func   SS      +26.06           +26.06 (-0.00)    +21.25          +21.25 (+0.00)
+func   TT      +189.09          +189.55 (+0.46)   +13.69          +13.69 (+0.00)
+func   FF      +240.87          +241.13 (+0.26)   +9.43           +9.43 (-0.00)
+shift  SS      +2326.20         +2326.19 (-0.01)  +21.25          +21.25 (+0.00)
+shift  TT      +2453.00         +2452.99 (-0.01)  +13.69          +13.69 (+0.00)
+shift  FF      +2520.40         +2520.43 (+0.03)  +9.43           +9.43 (-0.00)
+=====  ======  ===============  ================  ==============  ===============
+
+The model check on the one-instance top with the chip's 5% delay derates:
+
+======  ================  ========  ==================  ========  ========  ==================  ========
+Corner  Interface         Setup     Setup top           Setup     Hold      Hold top            Hold
+                          flat      (apart)             at mean   flat      (apart)             at mean
+======  ================  ========  ==================  ========  ========  ==================  ========
+SS      tower inputs      +96.59    +96.75 (+0.16)      +96.95    +40.99    +40.93 (-0.06)      +40.89
+SS      jet outputs       +139.85   +139.52 (-0.34)     +99.52    +106.72   +106.60 (-0.12)     +66.84
+SS      register inputs   +4826.19  +4825.98 (-0.21)    +4825.94  +37.47    +36.75 (-0.72)      +36.80
+SS      register outputs  +5002.66  +5002.27 (-0.39)    +4992.91  +135.51   +135.59 (+0.09)     +126.14
+TT      tower inputs      +189.55   +189.71 (+0.16)     +189.74   +28.28    +28.22 (-0.05)      +28.32
+TT      jet outputs       +208.55   +208.16 (-0.39)     +178.53   +71.34    +71.23 (-0.11)      +41.53
+TT      register inputs   +4952.99  +4952.41 (-0.58)    +4952.39  +19.47    +18.93 (-0.54)      +18.94
+TT      register outputs  +5073.17  +5072.99 (-0.18)    +5066.42  +88.02    +88.13 (+0.11)      +81.53
+FF      tower inputs      +243.39   +243.57 (+0.17)     +243.79   +14.88    +14.85 (-0.03)      +15.04
+FF      jet outputs       +246.58   +246.22 (-0.36)     +222.19   +50.41    +50.41 (-0.01)      +26.42
+FF      register inputs   +5020.42  +5020.23 (-0.20)    +5020.19  +12.16    +11.90 (-0.25)      +11.89
+FF      register outputs  +5111.91  +5111.74 (-0.17)    +5106.68  +60.52    +60.60 (+0.08)      +55.52
+======  ================  ========  ==================  ========  ========  ==================  ========
+
+Every port group of the top lies within 0.72 ps of the flat analysis.
+Against a chip-side clock at the mean, the flat jet output slacks are
+optimistic by 40.3 ps for setup and 39.9 ps for hold at SS, 30.0 and 29.8 ps
+at TT, and 24.4 and 24.0 ps at FF; the register outputs by 9.8 and 9.4 ps
+at SS.
+
 Read-back on the layout of release 1.2
 --------------------------------------
 
