@@ -354,17 +354,47 @@ before and after them, and the load that every timed run saw.
      - 0
      - 19,487 cells
      - ``release-1.2.rst``
+   * - Trial layout 06:28, 23 December
+     - finish, release 1.3's file clock gates through buffers of their own
+       and the repair margins; sign-off's timing checks pass
+     - +26.06, sign-off
+     - 0
+     - +9.43, sign-off
+     - not read
+     - 0
+     - 19,426 cells
+     - ``release-1.3.rst``
+   * - Comparison layout 06:40, 23 December
+     - route, the new clock tree step with release 1.2's repair margins; its
+       ECO stage stopped on 3 router violations
+     - +14.39, flow, before the ECO stage
+     - 0
+     - +8.45, flow
+     - not read
+     - 3
+     - 24,747 design area
+     - ``release-1.3.rst``
+   * - Sign-off 12 layout 07:24, 23 December
+     - ``make signoff`` of release 1.3 (commit dadc401), same DEF as 06:28
+       and 06:43; then the release run
+     - +26.06, sign-off
+     - 0
+     - +9.43, sign-off
+     - not read
+     - 0
+     - 19,426 cells
+     - ``release-1.3.rst``
 
 Picture
 -------
 
-``layout.png`` is release 1.2's layout of 01:21 on 23 December 2026, whose
-DEF equals that of sign-off 10's layout of 01:36 (sha256 ``8efa8e1c390d``),
+``layout.png`` is release 1.3's layout of 06:43 on 23 December 2026, whose
+DEF equals that of sign-off 12's layout of 07:24 (sha256 ``0a1aea374799``),
 drawn by ``make picture``. The standard cells are coloured by unit, the
 decap cells in mint and the spare groups as black squares of at least
 2.5 um, the SRAMs by role and the ports by group, with the supply grid and
 the signal wires left out; the legend is in the picture.
-77,218 of the 105,876 logic cells carry no hierarchical name (75,791 named
-``_N_`` and 1,427 ``remapN``) and took their unit from the cells that they
-drive or touch, and 12 have none (0.01%), against a limit of 1%. Each pixel shows the unit with most cell area around it, so
+77,241 of the 105,899 logic cells carry no hierarchical name (75,006 named
+``_N_`` and 2,235 ``remapN``) and took their unit from the cells that they
+drive or touch, and 15 have none (0.01%), against a limit of 1%. Each pixel shows the unit with most cell area around it, so
 buffers scattered among a unit's cells seldom show.
