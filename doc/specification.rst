@@ -202,9 +202,11 @@ Clock             func            shift      Domain
 
 The core clock is 35 times the bunch-crossing rate. The configuration clock
 is asynchronous to it. Every SRAM runs both ports on the core clock, each
-port's clock pin through a clock gate of its own from release 1.1. The
-18-lane build, which is not signed off, runs some of them on a pass clock, as
-its own section gives.
+port's clock pin through a clock gate of its own from release 1.1. From
+release 1.3 each gate hangs on the tree through a buffer of its own, placed
+against the registers that launch into its file, with the aim and band that
+the section "Scan and clock gating" gives. The 18-lane build, which is not
+signed off, runs some of them on a pass clock, as its own section gives.
 
 Each reset port is sampled by a two-flop synchronizer in its own domain, and
 the synchronized reset is used synchronously, because the kit's scan flops

@@ -34,6 +34,21 @@ open on its 'tool:' row at 25 of 30, as at release 1.1, and was again the
 longest lane at 624 s. A rule-by-rule DRC run of 4 threads shared the
 machine for the whole run.
 
+Release 1.3 run
+---------------
+
+Release 1.3 runs the mutant check only inside ``make signoff`` and the
+release run on the installed sign-off command, so the function lane
+(``test-signoff-bench``, lock to mutants) was left to the landing CI. The
+other two lanes, ``make -k -j 8 test-lane-layout test-lane-side`` with the
+CI's job counts and an empty home folder, in a clean clone of commit
+9809237, passed all eleven of their parts in 340 s, ending at 09:04 on 23
+December 2026 (excerpt in ``runs/ci-release-1.3.txt``). The layout part,
+with the clock tree step's 1,001 trials, passed after 205 s, against 189 s
+at release 1.2. The function lane took 576 s at release 1.2 and its checks
+are unchanged, so the whole run should stay near 10 minutes, well under the
+aim of 30, but that was not measured here.
+
 Where the time went
 -------------------
 

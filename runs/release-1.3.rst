@@ -138,6 +138,13 @@ read from one of them.
      - 08:22 to 08:58
      - SIGNOFF FAIL, 29 passed, the record check among them (17 of 17);
        failed: mutants alone (``runs/signoff-12-checks.txt``)
+   * - CI lanes without the mutant check
+     - 9809237
+     - ``make -k -j 8 test-lane-layout test-lane-side`` with an empty home
+       folder in a clean clone
+     - 08:58 to 09:04
+     - 11 of 11 parts passed in 340 s (``runs/ci-release-1.3.txt``); the
+       function lane is left to the landing CI (record "CI time")
 
 ``make signoff`` of commit dadc401 ran its own checks before the sign-off
 command, and all passed: ``check_flow`` (setup +16.93 ps and hold +9.56 ps in
