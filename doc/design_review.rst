@@ -424,7 +424,8 @@ reason for none, and the test or run that covers it. The runs are listed in
      - The clock tree and global route stages repair setup to a 15 ps
        margin in the router's timer and the ECO stage to 8 ps, with the cost
        in cells, power and hold in the record. Decap keeps release 1.2's
-       places, since the margin met the targets without moving it.
+       places, since the new clock tree step and the margin met the targets
+       without moving it.
      - Sign-off's ``slack`` check, the decap report and the DRC comparison
        against release 1.2 (run record "Release 1.3").
    * - R13-5

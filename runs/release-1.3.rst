@@ -36,7 +36,7 @@ What changed
   keeps the pair nearest the aim whose gate clock pin slews at most 50 ps at
   SS (R13-2). It stops on a pin outside its band, on port register skew past
   5% of the period at SS and on a gate clock slew past 60 ps at SS. Its own
-  mean of the register clock pins replaces the router's own helper.
+  mean of the register clock pins replaces a command of the router's own.
 - ``flow/settings.tcl``: the aim (-10 ps at SS, -5 ps at FF) and the band
   (-55 to +10 ps at SS, -35 to +10 ps at FF) against the earliest launching
   register, given in the specification's section "Scan and clock gating".
@@ -117,7 +117,7 @@ read from one of them.
      - 4d0905a
      - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
      - 06:54 to 07:20
-     - stopped by hand after 11 checks passed, superseded by the hand-off
+     - stopped after 11 checks passed, superseded by the hand-off
        constraints of commit a3924e7
    * - Sign-off 12
      - dadc401
