@@ -296,6 +296,77 @@ test-$(1): $(1)
 endef
 $(foreach part,$(TEST_PARTS),$(eval $(call test_part,$(part))))
 
+# Release 1.4: jet enable ECO on release 1.3's finished layout
+# The ECO's stages read release 1.3's database and write $(BUILD)/eco1. Its views and checks are made by
+# the release 1.3 targets, run in $(BUILD)/eco1/tree, whose build folder is $(BUILD)/eco1, so that
+# neither the flow scripts nor release 1.3's files change. ECO1_KEEP stops that inner make from
+# rebuilding the ECO's layout and chains by release 1.3's flow.
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
+ECO1_TREE := $(ECO1_DIR)/tree
+ECO1_LINKS := Makefile tools model flow constraints eco scripts tests tb doc signoff runs design.json
+ECO1_KEEP := $(addprefix -o build/,finish/$(TOP).def finish/$(TOP).odb finish/$(TOP).gds finish/$(TOP).v \
+               place/scan_chains.txt place/4_place.def)
+
+# Stage rule: $(call eco_stage,STAGE,INPUTS,OUTPUTS,COMMAND)
+# As for the flow's stages, a stage is redone only when the content of an input changes.
+define eco_stage
+$(ECO1_DIR)/$(1)/inputs.sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco1: inputs of $(1) changed"; fi
+
+$(3) &: $(ECO1_DIR)/$(1)/inputs.sha
+	@echo "eco1: running $(1), log in $(ECO1_DIR)/$(1)/$(1).log"
+	@$(4) > $(ECO1_DIR)/$(1)/$(1).log 2>&1 || { tail -n 20 $(ECO1_DIR)/$(1)/$(1).log; echo "eco1: $(1) failed"; exit 1; }
+	@grep "^eco1:\|^splice: [0-9]" $(ECO1_DIR)/$(1)/$(1).log || true
+endef
+
+$(eval $(call eco_stage,connect,eco/connect.tcl flow/settings.tcl $(BUILD)/finish/$(TOP).odb,\
+  $(ECO1_DIR)/connect/$(TOP).def $(ECO1_DIR)/connect/changed_nets.txt,$(PNR_RUN) eco/connect.tcl))
+$(eval $(call eco_stage,route,eco/route.tcl flow/settings.tcl $(ECO1_DIR)/connect/$(TOP).def $(ECO1_DIR)/connect/changed_nets.txt,\
+  $(ECO1_DIR)/route/scratch.def,$(PNR_RUN) eco/route.tcl))
+$(eval $(call eco_stage,splice,eco/splice.py $(ECO1_DIR)/connect/$(TOP).def $(ECO1_DIR)/route/scratch.def,\
+  $(ECO1_DIR)/splice/$(TOP).def,$(PYTHON_EXE) eco/splice.py $(ECO1_DIR)/connect/$(TOP).def $(ECO1_DIR)/route/scratch.def \
+  $(ECO1_DIR)/connect/changed_nets.txt $(ECO1_DIR)/splice/$(TOP).def))
+$(eval $(call eco_stage,finish,eco/finish.tcl flow/settings.tcl $(ECO1_DIR)/splice/$(TOP).def,\
+  $(ECO1_DIR)/finish/$(TOP).def $(ECO1_DIR)/finish/$(TOP).odb $(ECO1_DIR)/finish/$(TOP).gds $(ECO1_DIR)/finish/$(TOP).v,\
+  $(PNR_RUN) eco/finish.tcl))
+
+# Inner tree for the release 1.3 targets on the ECO's layout
+# The spare flop keeps its place in its chain, so release 1.3's chain list serves the ECO too.
+$(ECO1_TREE)/Makefile: $(BUILD)/place/scan_chains.txt
+	@mkdir -p $(ECO1_TREE) $(ECO1_DIR)/place
+	@for link in $(ECO1_LINKS); do ln -sfn $(CURDIR)/$$link $(ECO1_TREE)/$$link; done
+	@ln -sfn .. $(ECO1_TREE)/build
+	@mkdir -p $(ECO1_TREE)/handoff
+	@cp $(BUILD)/place/scan_chains.txt $(ECO1_DIR)/place/scan_chains.txt
+	@touch -r $(BUILD)/place/scan_chains.txt $(ECO1_DIR)/place/scan_chains.txt
+
+ECO1_MAKE = $(MAKE) --no-print-directory -C $(ECO1_TREE) $(ECO1_KEEP)
+
+.PHONY: eco1-layout eco1-checks eco1-handoff-update eco1-signoff-bench
+eco1-layout: $(ECO1_DIR)/finish/$(TOP).def
+
+# Checks and views of the ECO's layout
+eco1-checks: eco1-layout $(ECO1_TREE)/Makefile
+	$(ECO1_MAKE) check-flow CHECK_FLOW_REPORTS="build/route/route_drc.rpt build/finish/finish_drc.rpt"
+	$(ECO1_MAKE) check-floorplan check-straps check-vt decap-report scan-shift handoff
+	$(ECO1_MAKE) chip-route
+
+# Copy the ECO's abstract and timing models into handoff/eco1 for a release
+eco1-handoff-update: eco1-layout $(ECO1_TREE)/Makefile
+	$(ECO1_MAKE) handoff
+	@mkdir -p handoff/eco1
+	@for view in $(HANDOFF_COMMITTED); do cp $(ECO1_DIR)/handoff/$$view handoff/eco1/$$view; echo "eco1-handoff-update: handoff/eco1/$$view"; done
+
+# Sign-off command on the ECO's sources alone
+eco1-signoff-bench:
+	@mkdir -p $(ECO1_DIR)/signoff
+	@echo "eco1-signoff-bench: lock, design, bench, coverage and mutants at $(SIGNOFF_JOBS) jobs, log in $(ECO1_DIR)/signoff/bench.log"
+	set -o pipefail; signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out $(ECO1_DIR)/signoff/bench | tee $(ECO1_DIR)/signoff/bench.log
+
 # Whole sign-off from a clean build
 signoff:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan power_grid place cts route eco finish handoff scan_shift)
