@@ -67,8 +67,10 @@ early: $(BUILD)/place/4_place.def
 		| tee $(BUILD)/signoff/early.log
 
 # Own checks on the finished layout
+CHECK_FLOORPLAN_FLAGS ?=
+
 check-floorplan: $(BUILD)/finish/$(TOP).def
-	$(PNR_TCL) scripts/check_floorplan.tcl -scan $<
+	$(PNR_TCL) scripts/check_floorplan.tcl -scan $< $(CHECK_FLOORPLAN_FLAGS)
 
 # Pin access from a chip's top
 chip-route: $(BUILD)/handoff/$(TOP).lef
@@ -323,7 +325,7 @@ $(3) &: $(ECO1_DIR)/$(1)/inputs.sha
 endef
 
 $(eval $(call eco_stage,connect,eco/connect.tcl flow/settings.tcl $(BUILD)/finish/$(TOP).odb,\
-  $(ECO1_DIR)/connect/$(TOP).def $(ECO1_DIR)/connect/changed_nets.txt,$(PNR_RUN) eco/connect.tcl))
+  $(ECO1_DIR)/connect/$(TOP).def $(ECO1_DIR)/connect/changed_nets.txt $(ECO1_DIR)/connect/spares_used.txt,$(PNR_RUN) eco/connect.tcl))
 $(eval $(call eco_stage,route,eco/route.tcl flow/settings.tcl $(ECO1_DIR)/connect/$(TOP).def $(ECO1_DIR)/connect/changed_nets.txt,\
   $(ECO1_DIR)/route/scratch.def,$(PNR_RUN) eco/route.tcl))
 $(eval $(call eco_stage,splice,eco/splice.py $(ECO1_DIR)/connect/$(TOP).def $(ECO1_DIR)/route/scratch.def,\
@@ -351,7 +353,8 @@ eco1-layout: $(ECO1_DIR)/finish/$(TOP).def
 # Checks and views of the ECO's layout
 eco1-checks: eco1-layout $(ECO1_TREE)/Makefile
 	$(ECO1_MAKE) check-flow CHECK_FLOW_REPORTS="build/route/route_drc.rpt build/finish/finish_drc.rpt"
-	$(ECO1_MAKE) check-floorplan check-straps check-vt decap-report scan-shift handoff
+	$(ECO1_MAKE) check-floorplan CHECK_FLOORPLAN_FLAGS="-spares-used build/connect/spares_used.txt"
+	$(ECO1_MAKE) check-straps check-vt decap-report scan-shift handoff
 	$(ECO1_MAKE) chip-route
 
 # Copy the ECO's abstract and timing models into handoff/eco1 for a release

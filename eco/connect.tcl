@@ -175,6 +175,9 @@ foreach net $changed_nets {
   puts $listing [$net getName]
 }
 close $listing
+set listing [open $stage_dir/spares_used.txt w]
+puts $listing [join [lsort -unique $used] \n]
+close $listing
 puts "eco1: [llength $changed_nets] changed nets, [llength [lsort -unique $used]] spare cells used: [lsort -unique $used]"
 puts "eco1: [$send_load_n getName] keeps its driver [[driver_of $send_load_n INVxp33_ASAP7_75t_*] getName] and has no load"
 

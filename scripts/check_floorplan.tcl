@@ -4,11 +4,21 @@ source flow/settings.tcl
 
 # Read the arguments
 # The arguments arrive in PNR_ARGS, as the layout's DEF and, once the chains are stitched, -scan.
+# After a metal-only change, -spares-used FILE names the spare cells that it took, whose pins then
+# leave the tie check.
 set words {}
 if {[info exists ::env(PNR_ARGS)]} {
     set words $::env(PNR_ARGS)
 }
 set check_scan [expr {"-scan" in $words}]
+set spares_used {}
+set spares_used_at [lsearch -exact $words -spares-used]
+if {$spares_used_at >= 0} {
+    set listing [open [lindex $words [expr {$spares_used_at + 1}]]]
+    set spares_used [split [string trim [read $listing]]]
+    close $listing
+    set words [lreplace $words $spares_used_at [expr {$spares_used_at + 1}]]
+}
 set layout [lsearch -all -inline -not -exact $words -scan]
 if {[llength $layout] != 1 || ![file exists [lindex $layout 0]]} {
     puts "check_floorplan: FAIL no readable layout in '$words'"
@@ -664,6 +674,9 @@ dict for {group members} $spare_groups {
     }
     foreach inst $members {
         set master [[$inst getMaster] getName]
+        if {[$inst getName] in $spares_used} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -707,9 +720,14 @@ set spare_share [expr {[llength $cells] > 0 ? 100.0 * $spare_count / [llength $c
 if {$spare_share < 0.4 || $spare_share > 0.6} {
     lappend spare_faults [format "%d spare cells are %.2f%% of the placed cells" $spare_count $spare_share]
 }
+foreach name $spares_used {
+    if {[$block findInst $name] eq "NULL" || ![regexp {^spare_g\d+_} $name]} {
+        lappend spare_faults "$name is listed as used but is no spare cell of the layout"
+    }
+}
 report "spare cells" [expr {[dict size $spare_groups] > 0 && [llength $spare_faults] == 0}] \
-    [format "%d groups, %d spare cells (%.2f%% of %d placed), nearest group at most %.1f um away, %d faults %s" \
-         [dict size $spare_groups] $spare_count $spare_share [llength $cells] $pitch_worst [llength $spare_faults] [lrange $spare_faults 0 4]]
+    [format "%d groups, %d spare cells (%.2f%% of %d placed, %d used), nearest group at most %.1f um away, %d faults %s" \
+         [dict size $spare_groups] $spare_count $spare_share [llength $cells] [llength $spares_used] $pitch_worst [llength $spare_faults] [lrange $spare_faults 0 4]]
 
 # Give the verdict
 if {$failures > 0} {
