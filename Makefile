@@ -11,6 +11,15 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 EARLY_JOBS ?= $(SIGNOFF_JOBS)
 
+# Release 1.4 metal-only change
+# Its RTL and testbench changes are one patch, applied to a copy of the release 1.3 sources.
+ECO_DIR := $(BUILD)/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/jet_enable.patch
+ECO_BASE_SOURCES := $(sort $(wildcard rtl/*.v)) tb/gambrel_jf_tb.sv
+ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(ECO_BASE_SOURCES))
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
+
 # Tool command lines live in tools/
 include tools/tools.mk
 include model/model.mk
@@ -45,12 +54,49 @@ help:
 	@echo "make scan-shift       scan shift simulation through every chain"
 	@echo "make equivalence      synthesized netlist against the RTL"
 	@echo "make regfile-gate     register file wrapper with its clock gates working and held open"
+	@echo "make eco1-src         the release 1.4 patch applied to a copy of the sources in $(ECO_SRC)"
+	@echo "make bench-eco1       testbench runs on the patched RTL (also bench-lanes18-eco1, four-state-eco1, four-state-lanes18-eco1)"
+	@echo "make signoff-bench-eco1  lock, design, bench, coverage and mutants of the release 1.4 configuration"
 	@echo "make test             what CI runs"
 	@echo "make signoff          every stage from a clean build, then the sign-off command"
 	@echo "make testbench-record SIGNOFF_NAME=... SIGNOFF_LAYOUT=... SIGNOFF_COMMIT=...  runs/testbench.rst from a sign-off folder"
 
 # Layout through finish
 layout: finish
+
+# Patched copy of the sources for the metal-only change
+# The copy is rebuilt only when the content of the patch or of a source changes. A hunk that needs an
+# offset or fuzz stops the build, because the change must land exactly on the lines it was written for.
+.PHONY: eco1-src signoff-bench-eco1
+eco1-src: $(ECO_DIR)/src.done
+
+$(ECO_DIR)/inputs.sha: $(ECO_PATCH) $(ECO_BASE_SOURCES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCH) $(ECO_BASE_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: patch or sources changed"; fi
+
+$(ECO_DIR)/src.done: $(ECO_DIR)/inputs.sha
+	@rm -rf $@ $(ECO_SRC) $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC).new
+	@tar -cf - $(ECO_BASE_SOURCES) | tar -xmf - -C $(ECO_SRC).new
+	@echo "eco1: applying $(ECO_PATCH) to a copy of the sources in $(ECO_SRC)"
+	@patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO_SRC).new \
+		< $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1 \
+		|| { cat $(ECO_DIR)/patch.log; echo "eco1: FAIL, $(ECO_PATCH) does not apply cleanly"; exit 1; }
+	@cat $(ECO_DIR)/patch.log
+	@if grep -qiE "offset|fuzz|reversed|skipping|failed" $(ECO_DIR)/patch.log; then \
+		echo "eco1: FAIL, $(ECO_PATCH) applies only with an offset or fuzz"; exit 1; fi
+	@mv $(ECO_SRC).new $(ECO_SRC)
+	@touch $@
+
+$(ECO_SOURCES): $(ECO_DIR)/src.done ;
+
+# Sign-off command on the patched sources alone
+signoff-bench-eco1: $(ECO_DIR)/src.done
+	@mkdir -p $(ECO_DIR)/signoff
+	@echo "signoff-bench-eco1: lock, design, bench, coverage and mutants at $(SIGNOFF_JOBS) jobs, log in $(ECO_DIR)/signoff/bench.log"
+	set -o pipefail; signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out $(ECO_DIR)/signoff/bench | tee $(ECO_DIR)/signoff/bench.log
 
 # Sign-off command on the sources alone
 signoff-bench:
