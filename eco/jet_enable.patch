@@ -156,16 +156,17 @@
    endtask
  
    // Apply the row rules to the row sampled at cycle at
-@@ -441,6 +458,8 @@
+@@ -441,6 +458,9 @@
    int jet_start_count = 0;
    int events_compared = 0;
    int events_alternative = 0;
 +  int events_withheld = 0;
++  int events_sent_low = 0;
 +  int events_either = 0;
    int jet_words_compared = 0;
  
    task automatic judge_event(input int at);
-@@ -517,6 +536,18 @@
+@@ -517,6 +537,19 @@
            current_options = expect_options.pop_front();
            current_words = expect_words.pop_front();
            current_label = expect_label.pop_front();
@@ -173,6 +174,7 @@
 +            0: begin
 +              fail($sformatf("event %s #%0d started at cycle %0d sent jets although it sampled jet_enable low",
 +                             case_name, current_event, current_start));
++              events_sent_low++;
 +              current_options = 0;
 +            end
 +            -1: begin
@@ -184,7 +186,7 @@
          end
          seen_words[0] = jet_data;
          word_index = 1;
-@@ -531,6 +562,18 @@
+@@ -531,6 +564,18 @@
            word_index = 0;
          end
        end
@@ -203,7 +205,7 @@
        if (expect_event.size() > 0 && at > expect_start[0] + LATENCY_LIMIT) begin
          fail($sformatf("event %s #%0d started at cycle %0d sent no jets within %0d cycles",
                         case_name, expect_event[0], expect_start[0], LATENCY_LIMIT));
-@@ -539,6 +582,31 @@
+@@ -539,6 +584,31 @@
          void'(expect_options.pop_front());
          void'(expect_words.pop_front());
          void'(expect_label.pop_front());
@@ -235,7 +237,7 @@
        end
      end
    end
-@@ -639,6 +707,13 @@
+@@ -639,6 +709,13 @@
        shadow_pending = apply_write(shadow, addr, wdata);
        write_in_flight = 1'b1;
      end
@@ -249,7 +251,7 @@
      cfg_result_low[id] = counter_value(which);
      cfg_addr = addr;
      cfg_write = write;
-@@ -661,6 +736,10 @@
+@@ -661,6 +738,10 @@
          shadow = shadow_pending;
          write_in_flight = 1'b0;
        end
@@ -260,7 +262,7 @@
        if (write && rdata !== '0)
          fail($sformatf("write of address %02h returned %h instead of zero", addr, rdata));
        for (int h = 0; h < hold && !cfg_abandon; h++)
-@@ -747,7 +826,7 @@
+@@ -747,7 +828,7 @@
    endtask
  
    task automatic check_settings_registers(input string what);
@@ -269,7 +271,7 @@
      cfg_expect(ADDR_MASK_THRESHOLD, {22'd0, shadow[11:2]}, what);
      cfg_expect(ADDR_JET_THRESHOLD, {22'd0, shadow[21:12]}, what);
    endtask
-@@ -755,7 +834,7 @@
+@@ -755,7 +836,7 @@
    // Write the registers that differ from the settings wanted
    task automatic write_settings(input logic [21:0] wanted);
      if (wanted[1:0] != shadow[1:0])
@@ -278,7 +280,7 @@
      if (wanted[11:2] != shadow[11:2])
        cfg_write_register(ADDR_MASK_THRESHOLD, {22'd0, wanted[11:2]});
      if (wanted[21:12] != shadow[21:12])
-@@ -781,10 +860,15 @@
+@@ -781,10 +862,15 @@
      expect_options.delete();
      expect_words.delete();
      expect_label.delete();
@@ -294,7 +296,7 @@
      repeat (4) @(negedge core_clk);
      core_reset_hold = 1'b1;
    endtask
-@@ -983,7 +1067,7 @@
+@@ -983,7 +1069,7 @@
        if (old_settings[1:0] != new_settings[1:0]) begin
          differing++;
          addr = ADDR_CONTROL;
@@ -303,7 +305,7 @@
        end
        if (old_settings[11:2] != new_settings[11:2]) begin
          differing++;
-@@ -1138,7 +1222,7 @@
+@@ -1138,7 +1224,7 @@
      note("core reset released, register read and event start follow at once");
      planned_last = -1;
      fork
@@ -312,7 +314,7 @@
      join_none
      send_event(first_event, PERIOD);
      drain();
-@@ -1262,8 +1346,8 @@
+@@ -1262,8 +1348,8 @@
      repeat (2) @(negedge cfg_clk);
      cfg_reset_pulse(2);
      cfg_access(1'b0, ADDR_CONTROL, '0, value);
@@ -323,7 +325,7 @@
  
      // Configuration resets of three cycles swept across a read, each followed at once by another access
      note("configuration resets swept across a read");
-@@ -1302,7 +1386,7 @@
+@@ -1302,7 +1388,7 @@
    task automatic test_registers();
      logic [7:0] unmapped [12] = '{8'h07, 8'h08, 8'h0F, 8'h10, 8'h20, 8'h40, 8'h41, 8'h81, 8'h82, 8'h83, 8'hC4, 8'hFF};
      logic [7:0] rw [3] = '{ADDR_CONTROL, ADDR_MASK_THRESHOLD, ADDR_JET_THRESHOLD};
@@ -332,7 +334,7 @@
      load_case("workload");
      idle_noise = 1'b1;
      reset_all();
-@@ -1310,7 +1394,7 @@
+@@ -1310,7 +1396,7 @@
      // Reset values
      note("reset values");
      cfg_expect(ADDR_ID, ID_VALUE, "ID");
@@ -341,7 +343,7 @@
      cfg_expect(ADDR_MASK_THRESHOLD, 32'h14, "MASK_THRESHOLD reset value");
      cfg_expect(ADDR_JET_THRESHOLD, 32'h14, "JET_THRESHOLD reset value");
      cfg_expect(ADDR_EVENT_COUNT, 32'h0, "EVENT_COUNT reset value");
-@@ -1330,7 +1414,7 @@
+@@ -1330,7 +1416,7 @@
          cfg_expect(rw[r], (32'h1 << b) & widths[r], "walking bit");
        end
      end
@@ -350,7 +352,7 @@
      cfg_write_register(ADDR_MASK_THRESHOLD, 32'h155);
      cfg_write_register(ADDR_JET_THRESHOLD, 32'h2AA);
  
-@@ -1375,6 +1459,229 @@
+@@ -1375,6 +1461,229 @@
                       sb_broken_count));
    endtask
  
@@ -551,7 +553,7 @@
 +  task automatic test_sample_edge();
 +    int offsets [6] = '{-1, -1, 0, 0, 1, 1};
 +    int withheld;
-+    int compared;
++    int sent_words;
 +    load_case("workload");
 +    reset_all();
 +    for (int i = 0; i < 6; i++) begin
@@ -559,11 +561,11 @@
 +      bit sent;
 +      value = i % 2;
 +      withheld = events_withheld;
-+      compared = events_compared;
++      sent_words = events_compared + events_sent_low;
 +      write_at_sample_edge(i, value, offsets[i]);
 +      drain();
-+      sent = events_compared - compared == 1 && events_withheld == withheld;
-+      if (!sent && (events_withheld - withheld != 1 || events_compared != compared))
++      sent = events_compared + events_sent_low - sent_words == 1;
++      if (sent == (events_withheld - withheld == 1))
 +        fail($sformatf("event #%0d neither sent three words nor none", i));
 +      note($sformatf("write of jet_enable %0d landing %0d edge%s after the sample edge: the event %s",
 +                     value, offsets[i], choose(offsets[i] == 1 || offsets[i] == -1, "", "s"),
@@ -580,7 +582,7 @@
    // Run control
  
    task automatic finish_run();
-@@ -1420,6 +1727,8 @@
+@@ -1420,6 +1729,8 @@
        "core_reset": test_core_reset();
        "cfg_reset": test_cfg_reset();
        "registers": test_registers();
