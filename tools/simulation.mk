@@ -243,6 +243,7 @@ $(ECO_BENCH18_DIR)/four_state.f: $(ECO_BENCH18_DIR)/$(notdir $(BENCH_SOURCES)) $
 
 .PHONY: bench-eco1 bench-lanes18-eco1 four-state-eco1 four-state-lanes18-eco1
 bench-eco1 bench-lanes18-eco1: BENCH_RUNS := $(ECO_BENCH_RUNS)
+four-state-eco1 four-state-lanes18-eco1: FOUR_STATE_RUNS := $(FOUR_STATE_RUNS) +test=jet_enable +test=sample_edge
 
 bench-eco1: $(ECO_BENCH_DIR)/obj/$(BENCH_TOP)
 	$(call run_bench,$(ECO_BENCH_DIR))
