@@ -57,6 +57,10 @@ help:
 	@echo "make eco1-src         the release 1.4 patch applied to a copy of the sources in $(ECO_SRC)"
 	@echo "make bench-eco1       testbench runs on the patched RTL (also bench-lanes18-eco1, four-state-eco1, four-state-lanes18-eco1)"
 	@echo "make signoff-bench-eco1  lock, design, bench, coverage and mutants of the release 1.4 configuration"
+	@echo "make eco1-synth       synthesis of the patched RTL to $(ECO_DIR)/synth"
+	@echo "make eco1-layout      the metal-only ECO on release 1.3's layout, to $(ECO_DIR)/finish"
+	@echo "make eco1-checks      flow gate, floorplan, straps, Vt, decap, scan shift, hand-off views and chip route of the ECO"
+	@echo "make eco1-handoff-update  copy the ECO's abstract and timing models into handoff/eco1 for a release"
 	@echo "make test             what CI runs"
 	@echo "make signoff          every stage from a clean build, then the sign-off command"
 	@echo "make testbench-record SIGNOFF_NAME=... SIGNOFF_LAYOUT=... SIGNOFF_COMMIT=...  runs/testbench.rst from a sign-off folder"
@@ -306,7 +310,8 @@ TEST_DIR := $(BUILD)/test
 TEST_JOBS := 8
 TEST_SIGNOFF_JOBS := 3
 TEST_EARLY_JOBS := 4
-TEST_PARTS := model signoff-bench bench-lanes18 regfile-gate regfile-gate-fault layout check-flow check-floorplan check-vt decap-report early equivalence
+TEST_PARTS := model signoff-bench bench-lanes18 regfile-gate regfile-gate-fault layout check-flow check-floorplan check-vt decap-report early equivalence \
+              eco1-layout eco1-check-flow signoff-bench-eco1 bench-lanes18-eco1 four-state-eco1 four-state-lanes18-eco1
 
 test:
 	@rm -rf $(TEST_DIR)
@@ -329,11 +334,14 @@ test:
 	if [ $$status -ne 0 ]; then echo "test: FAIL, make ended with status $$status"; exit 1; fi
 
 # Lanes
-.PHONY: test-lanes test-lane-function test-lane-layout test-lane-side
-test-lanes: test-lane-function test-lane-layout test-lane-side
+# The ECO lane starts when the side lane ends, so it takes the side lane's threads and no more.
+.PHONY: test-lanes test-lane-function test-lane-layout test-lane-side test-lane-eco
+test-lanes: test-lane-function test-lane-layout test-lane-side test-lane-eco
 test-lane-function: test-signoff-bench
-test-lane-layout: test-layout .WAIT test-check-flow .WAIT test-equivalence .WAIT test-check-floorplan test-check-vt test-decap-report
+test-lane-layout: test-layout .WAIT test-check-flow .WAIT test-equivalence .WAIT test-check-floorplan test-check-vt test-decap-report \
+                  .WAIT test-eco1-layout .WAIT test-eco1-check-flow
 test-lane-side: test-model test-bench-lanes18 test-regfile-gate test-regfile-gate-fault .WAIT test-early
+test-lane-eco: test-lane-side .WAIT test-signoff-bench-eco1 .WAIT test-bench-lanes18-eco1 .WAIT test-four-state-eco1 .WAIT test-four-state-lanes18-eco1
 
 # Mark a part passed with its time into the run
 define test_part
@@ -349,9 +357,7 @@ $(foreach part,$(TEST_PARTS),$(eval $(call test_part,$(part))))
 # the release 1.3 targets, run in $(BUILD)/eco1/tree, whose build folder is $(BUILD)/eco1, so that
 # neither the flow scripts nor release 1.3's files change. ECO1_KEEP stops that inner make from
 # rebuilding the ECO's layout and chains by release 1.3's flow.
-ECO1_DIR := $(BUILD)/eco1
-ECO1_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
-ECO1_TREE := $(ECO1_DIR)/tree
+ECO1_TREE := $(ECO_DIR)/tree
 ECO1_LINKS := Makefile tools model flow constraints eco scripts tests tb doc signoff runs design.json
 ECO1_KEEP := $(addprefix -o build/,finish/$(TOP).def finish/$(TOP).odb finish/$(TOP).gds finish/$(TOP).v \
                place/scan_chains.txt place/4_place.def)
@@ -359,46 +365,56 @@ ECO1_KEEP := $(addprefix -o build/,finish/$(TOP).def finish/$(TOP).odb finish/$(
 # Stage rule: $(call eco_stage,STAGE,INPUTS,OUTPUTS,COMMAND)
 # As for the flow's stages, a stage is redone only when the content of an input changes.
 define eco_stage
-$(ECO1_DIR)/$(1)/inputs.sha: $(2) FORCE
+$(ECO_DIR)/$(1)/inputs.sha: $(2) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco1: inputs of $(1) changed"; fi
 
-$(3) &: $(ECO1_DIR)/$(1)/inputs.sha
-	@echo "eco1: running $(1), log in $(ECO1_DIR)/$(1)/$(1).log"
-	@$(4) > $(ECO1_DIR)/$(1)/$(1).log 2>&1 || { tail -n 20 $(ECO1_DIR)/$(1)/$(1).log; echo "eco1: $(1) failed"; exit 1; }
-	@grep "^eco1:\|^splice: [0-9]" $(ECO1_DIR)/$(1)/$(1).log || true
+$(3) &: $(ECO_DIR)/$(1)/inputs.sha
+	@echo "eco1: running $(1), log in $(ECO_DIR)/$(1)/$(1).log"
+	@$(4) > $(ECO_DIR)/$(1)/$(1).log 2>&1 || { tail -n 20 $(ECO_DIR)/$(1)/$(1).log; echo "eco1: $(1) failed"; exit 1; }
+	@grep "^eco1:\|^splice: [0-9]" $(ECO_DIR)/$(1)/$(1).log || true
 endef
 
 $(eval $(call eco_stage,connect,eco/connect.tcl flow/settings.tcl $(BUILD)/finish/$(TOP).odb,\
-  $(ECO1_DIR)/connect/$(TOP).def $(ECO1_DIR)/connect/changed_nets.txt $(ECO1_DIR)/connect/spares_used.txt,$(PNR_RUN) eco/connect.tcl))
-$(eval $(call eco_stage,route,eco/route.tcl flow/settings.tcl $(ECO1_DIR)/connect/$(TOP).def $(ECO1_DIR)/connect/changed_nets.txt,\
-  $(ECO1_DIR)/route/scratch.def,$(PNR_RUN) eco/route.tcl))
-$(eval $(call eco_stage,splice,eco/splice.py $(ECO1_DIR)/connect/$(TOP).def $(ECO1_DIR)/route/scratch.def,\
-  $(ECO1_DIR)/splice/$(TOP).def,$(PYTHON_EXE) eco/splice.py $(ECO1_DIR)/connect/$(TOP).def $(ECO1_DIR)/route/scratch.def \
-  $(ECO1_DIR)/connect/changed_nets.txt $(ECO1_DIR)/splice/$(TOP).def))
-$(eval $(call eco_stage,finish,eco/finish.tcl flow/settings.tcl $(ECO1_DIR)/splice/$(TOP).def,\
-  $(ECO1_DIR)/finish/$(TOP).def $(ECO1_DIR)/finish/$(TOP).odb $(ECO1_DIR)/finish/$(TOP).gds $(ECO1_DIR)/finish/$(TOP).v,\
+  $(ECO_DIR)/connect/$(TOP).def $(ECO_DIR)/connect/changed_nets.txt $(ECO_DIR)/connect/spares_used.txt,$(PNR_RUN) eco/connect.tcl))
+$(eval $(call eco_stage,route,eco/route.tcl flow/settings.tcl $(ECO_DIR)/connect/$(TOP).def $(ECO_DIR)/connect/changed_nets.txt,\
+  $(ECO_DIR)/route/scratch.def,$(PNR_RUN) eco/route.tcl))
+$(eval $(call eco_stage,splice,eco/splice.py $(ECO_DIR)/connect/$(TOP).def $(ECO_DIR)/route/scratch.def,\
+  $(ECO_DIR)/splice/$(TOP).def,$(PYTHON_EXE) eco/splice.py $(ECO_DIR)/connect/$(TOP).def $(ECO_DIR)/route/scratch.def \
+  $(ECO_DIR)/connect/changed_nets.txt $(ECO_DIR)/splice/$(TOP).def))
+$(eval $(call eco_stage,finish,eco/finish.tcl flow/settings.tcl $(ECO_DIR)/splice/$(TOP).def,\
+  $(ECO_DIR)/finish/$(TOP).def $(ECO_DIR)/finish/$(TOP).odb $(ECO_DIR)/finish/$(TOP).gds $(ECO_DIR)/finish/$(TOP).v,\
   $(PNR_RUN) eco/finish.tcl))
 
 # Inner tree for the release 1.3 targets on the ECO's layout
 # The spare flop keeps its place in its chain, so release 1.3's chain list serves the ECO too.
 $(ECO1_TREE)/Makefile: $(BUILD)/place/scan_chains.txt
-	@mkdir -p $(ECO1_TREE) $(ECO1_DIR)/place
+	@mkdir -p $(ECO1_TREE) $(ECO_DIR)/place
 	@for link in $(ECO1_LINKS); do ln -sfn $(CURDIR)/$$link $(ECO1_TREE)/$$link; done
 	@ln -sfn .. $(ECO1_TREE)/build
 	@mkdir -p $(ECO1_TREE)/handoff
-	@cp $(BUILD)/place/scan_chains.txt $(ECO1_DIR)/place/scan_chains.txt
-	@touch -r $(BUILD)/place/scan_chains.txt $(ECO1_DIR)/place/scan_chains.txt
+	@cp $(BUILD)/place/scan_chains.txt $(ECO_DIR)/place/scan_chains.txt
+	@touch -r $(BUILD)/place/scan_chains.txt $(ECO_DIR)/place/scan_chains.txt
 
 ECO1_MAKE = $(MAKE) --no-print-directory -C $(ECO1_TREE) $(ECO1_KEEP)
 
-.PHONY: eco1-layout eco1-checks eco1-handoff-update eco1-signoff-bench
-eco1-layout: $(ECO1_DIR)/finish/$(TOP).def
+.PHONY: eco1-synth eco1-layout eco1-check-flow eco1-checks eco1-handoff-update
+eco1-layout: $(ECO_DIR)/finish/$(TOP).def
+
+# Synthesis of the patched RTL by the unchanged synthesis script, for sign-off's equivalence check
+ECO_RTL := $(filter $(ECO_SRC)/rtl/%,$(ECO_SOURCES))
+
+eco1-synth: $(ECO_DIR)/src.done
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_SOURCES="$(ECO_RTL)"
+
+# Flow gate on the ECO's layout
+# The ECO's own route and finish reports stand for the route and ECO stages' reports.
+eco1-check-flow: eco1-layout $(ECO1_TREE)/Makefile
+	$(ECO1_MAKE) check-flow CHECK_FLOW_REPORTS="build/route/route_drc.rpt build/finish/finish_drc.rpt"
 
 # Checks and views of the ECO's layout
-eco1-checks: eco1-layout $(ECO1_TREE)/Makefile
-	$(ECO1_MAKE) check-flow CHECK_FLOW_REPORTS="build/route/route_drc.rpt build/finish/finish_drc.rpt"
+eco1-checks: eco1-check-flow
 	$(ECO1_MAKE) check-floorplan CHECK_FLOORPLAN_FLAGS="-spares-used build/connect/spares_used.txt"
 	$(ECO1_MAKE) check-straps check-vt decap-report scan-shift handoff
 	$(ECO1_MAKE) chip-route
@@ -407,22 +423,22 @@ eco1-checks: eco1-layout $(ECO1_TREE)/Makefile
 eco1-handoff-update: eco1-layout $(ECO1_TREE)/Makefile
 	$(ECO1_MAKE) handoff
 	@mkdir -p handoff/eco1
-	@for view in $(HANDOFF_COMMITTED); do cp $(ECO1_DIR)/handoff/$$view handoff/eco1/$$view; echo "eco1-handoff-update: handoff/eco1/$$view"; done
-
-# Sign-off command on the ECO's sources alone
-eco1-signoff-bench:
-	@mkdir -p $(ECO1_DIR)/signoff
-	@echo "eco1-signoff-bench: lock, design, bench, coverage and mutants at $(SIGNOFF_JOBS) jobs, log in $(ECO1_DIR)/signoff/bench.log"
-	set -o pipefail; signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-		--out $(ECO1_DIR)/signoff/bench | tee $(ECO1_DIR)/signoff/bench.log
+	@for view in $(HANDOFF_COMMITTED); do cp $(ECO_DIR)/handoff/$$view handoff/eco1/$$view; echo "eco1-handoff-update: handoff/eco1/$$view"; done
 
 # Whole sign-off from a clean build
+# Release 1.3 is rebuilt and judged first, then the ECO on its layout. Both configurations run even
+# when the first fails, and the target fails if either does.
 signoff:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan power_grid place cts route eco finish handoff scan_shift)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan power_grid place cts route eco finish handoff scan_shift eco1)
 	$(MAKE) layout
 	$(MAKE) check-flow check-floorplan check-straps check-vt decap-report decap-capacitance scan-shift four-state equivalence handoff
 	$(MAKE) chip-route
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco1-synth eco1-layout
+	$(MAKE) eco1-checks bench-lanes18-eco1 four-state-eco1 four-state-lanes18-eco1
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 # Testbench record from a sign-off folder
 # The record names its run, so the name, the layout time and the flow commit must be given.

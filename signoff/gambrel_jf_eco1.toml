@@ -1,13 +1,82 @@
-# Gambrel-JF release 1.4 sign-off configuration
+# Gambrel-JF release 1.4 sign-off configuration: jet output enable on the spare cells
 include = ["signoff/gambrel_jf.limits.toml", "signoff/power_sources.toml"]
+name = "gambrel_jf_eco1"
 design = "eco/design.json"
+patience = 3
+
+# Layout folder, which -D layout=FOLDER points at a kept copy of a run
+[vars]
+layout = "build"
+
+[files]
+synth = "$layout/eco1/synth/gambrel_jf.v"
+def = "$layout/eco1/finish/gambrel_jf.def"
+gds = "$layout/eco1/finish/gambrel_jf.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Metal-only change against release 1.3's finished layout
+[frozen]
+start = "$layout/finish/gambrel_jf.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+
+# ECO goals
+# The change may use spare cells only, and reroute at most its 24 changed nets (the specification's
+# spare table counts them). Setup, hold and power keep release 1.3's margins.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 24
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.008
+
+[[goal]]
+figure = "power_mw"
+max = 150
 
 # Macros
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
-# Netlist structure
+# Committed hand-off views of the metal revision, against the ones rebuilt from the judged layout
+[[rebuilt]]
+committed = "handoff/eco1/gambrel_jf.lef"
+built = "$layout/eco1/handoff/gambrel_jf.lef"
+
+[[rebuilt]]
+committed = "handoff/eco1/gambrel_jf_*.lib"
+built = "$layout/eco1/handoff/gambrel_jf_*.lib"
+
 [[allow]]
 what = "unread_input"
 names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
