@@ -13,8 +13,10 @@ constraints and the run records before it was taken. The rows from R11-1 on
 come from one reading of the plan's release 1.1 change, the clock gates on
 the register files' ports, held before the change was made, and the rows
 from R12-1 on from one reading of release 1.2's decap and spare cells,
-held the same way, and the rows from R13-1 on from one reading of release
-1.3's change to the file clock gates and the setup margin. Each row gives the
+held the same way, the rows from R13-1 on from one reading of release
+1.3's change to the file clock gates and the setup margin, and the rows from
+R14-1 on from one reading of release 1.4's metal-only change on the spares,
+held before the change was made. Each row gives the
 failing case, its severity, the fix that the specification now carries or the
 reason for none, and the test or run that covers it. The runs are listed in
 ``runs/``, and the bench runs are named by their ``+test`` value.
@@ -436,3 +438,60 @@ reason for none, and the test or run that covers it. The runs are listed in
      - No parser tests. The guard of R13-1 and the arrival script on the
        finished layout are the evidence.
      - The guard and ``make file-clock-arrival`` (run record "Release 1.3").
+   * - R14-1
+     - Release 1.4: an incremental detailed route of the changed nets also
+       moves neighbours and clock trunks, so nets rerouted pass a bound drawn
+       from the change, and moved clock wires shift arrivals against +9.43 ps
+       of hold at FF and a file clock pin at +5.7 ps of its +10 ps band, with
+       no cell left to repair a miss but more spares.
+     - fault
+     - Every unchanged net keeps its wires, the clock nets among them. The
+       24 changed nets are routed in a scratch copy of the layout in which
+       every other net is held as special wiring, and their wires are
+       spliced in. No neighbour moved. The bound of 24 counts the changed
+       nets and both tie nets.
+     - The ECO configuration's ``frozen`` check and ``nets_rerouted`` goal,
+       and its ``slack`` and ``clocks`` checks (run record "Release 1.4").
+   * - R14-2
+     - Release 1.4: the patched RTL draws release 1.3's five survivors again,
+       so the mutant check fails under the ECO's own name, which release
+       1.3's pending row does not cover, and the run ends SIGNOFF FAIL.
+     - fault
+     - A pending row ``gambrel_jf_eco1:mutants:all`` with release 1.3's
+       'tool:' reason and the same stand-in, and a CI lane that runs lock,
+       design, bench, coverage and mutants of the ECO.
+     - The ECO's ``make signoff`` run and the CI time record (run record
+       "Release 1.4").
+   * - R14-3
+     - Release 1.4: one spare group cannot drive both ends of the change. A
+       logic spare is RVT with 23 fF of maximum capacitance at SS, and the
+       register port and ``send_allowed`` stand about 120 um apart.
+     - risk
+     - Two groups, ``spare_g44`` at the register port and ``spare_g39`` beside
+       ``send_allowed``, with the complement of ``jet_enable`` carried on
+       ``spare_g44_buf_1`` (``BUFx4``). The specification maps each term to
+       its cell with the span of its pins.
+     - The ECO's ``electrical`` and ``slack`` checks, and the specification's
+       spare table (run record "Release 1.4").
+   * - R14-4
+     - Release 1.4: the committed 18-lane bench and four-state runs read the
+       unpatched RTL, so a patch that gates ``send_allowed`` but leaves
+       ``send_due`` ungated passes every CI part and both sign-off runs.
+     - fault
+     - ECO versions of both targets take the patched RTL and bench, and hold
+       the sample-cycle cases at the 18-lane sample cycle. The 18-lane ECO
+       bench fails on a copy whose ``send_due`` is left ungated.
+     - ``make bench-lanes18-eco1`` and ``make four-state-lanes18-eco1`` in CI
+       (run record "Release 1.4").
+   * - R14-5
+     - Release 1.4: renaming the spare flop for the equivalence checks makes
+       the frozen check count one cell removed and one added, so placement
+       and the clock tree fail and two goals of 0 are missed.
+     - fault
+     - The flop keeps its name ``spare_g44_flop``. A run of ``frozen``,
+       ``equiv`` and ``rtl`` on a scratch copy of the ECO's first finished
+       layout, before any check or view was built on it, passed all three
+       with the flop matched to ``u_cfg_regs.jet_enable``, so ``except``
+       stays empty.
+     - That run, and the ECO's ``frozen``, ``equiv`` and ``rtl`` checks (run
+       record "Release 1.4").

@@ -19,6 +19,14 @@ as generated are written by ``make integration-tables``
 (``scripts/integration_tables.py``) from the finished DEF, the scan chain
 file and the clock reports.
 
+Release 1.4 is a metal revision of release 1.3's layout. It changes only
+wires and the connections of 11 spare cells, so the outline, pins, cells,
+clock tree and supplies given here hold for it too. Its hand-off views are
+written from its own layout by ``make eco1-checks`` into
+``build/eco1/handoff/``, and its abstract and timing models are committed in
+``handoff/eco1/``. Take release 1.4's views for a chip that uses
+``jet_enable`` or the revision byte, and release 1.3's for the base layout.
+
 Outline and placement
 ---------------------
 
@@ -402,6 +410,15 @@ An instance is named ``spare_gNN_CELL``, such as ``spare_g07_xor2``. The
 gates and tie cells are dont_touch, so no repair resized, moved or removed
 them. The spare flops are left free for the clock tree and stand on the 40
 chains like every other flop, so the block stays full scan.
+
+Release 1.4 uses 11 spare cells of two groups: ``spare_g44`` at the
+register port (its ``flop``, ``oai22``, ``nor2_0``, ``nor2_1``, ``inv_0``,
+``inv_1``, ``nand2_0``, ``aoi22``, ``xor2`` and ``buf_1``, and its tie net
+now also holds one input of the read logic low) and ``spare_g39`` beside
+``send_allowed`` (its ``nor2_0``). ``spare_g44`` has ``nand2_1`` and
+``buf_0`` left, ``spare_g39`` all but ``nor2_0``, and the other 47 groups
+are whole. The specification's section on the metal revision maps each
+term to its cell.
 
 To make a metal-only change, take the group nearest the logic that changes.
 Disconnect the inputs of the gate that you use from ``spare_gNN_low`` and

@@ -102,8 +102,9 @@ and every access is acknowledged.
 =======  ==================  ====  ==========  ============================================
 Address  Name                Type  Reset       Fields
 =======  ==================  ====  ==========  ============================================
-0x00     ``ID``              RO    0x474A4601  design identifier
-0x01     ``CONTROL``         RW    0x00000003  bit 0 ``flow_enable``, bit 1 ``mask_enable``
+0x00     ``ID``              RO    0x474A4602  design identifier, low byte the design revision
+0x01     ``CONTROL``         RW    0x00000007  bit 0 ``flow_enable``, bit 1 ``mask_enable``,
+                                               bit 2 ``jet_enable``
 0x02     ``MASK_THRESHOLD``  RW    0x00000014  bits 9:0, pass-2 seed threshold
 0x03     ``JET_THRESHOLD``   RW    0x00000014  bits 9:0, pass-3 seed threshold
 0x04     ``EVENT_COUNT``     RO    0           accepted starts
@@ -111,10 +112,30 @@ Address  Name                Type  Reset       Fields
 0x06     ``BROKEN_COUNT``    RO    0           broken events
 =======  ==================  ====  ==========  ============================================
 
+The table gives release 1.4, the metal revision. ``ID``'s low byte is the
+design revision: 0x01 for the base layout of releases 1.0 to 1.3, whose
+``ID`` reads 0x474A4601 and whose ``CONTROL`` has no bit 2 and resets to
+0x00000003, and 0x02 for release 1.4.
+
+Jet output enable
+-----------------
+
+``jet_enable`` (``CONTROL`` bit 2) lets the system stop a chip from sending
+jets without a reset. It is set by a core reset and keeps its value through a
+configuration reset. It is not an event setting. Each event samples it once,
+together with its broken flag, on a fixed rising edge after the edge that
+takes its start row: 375 edges after it in the 36-lane build, and 682 in the
+18-lane build. An event that samples 0 sends no jet word, and one that
+samples 1 sends its three words as before, so an event never sends part of
+its words. A write of ``CONTROL`` changes the bit on one edge, and applies to
+the event if that edge comes before the event's sample edge, and not if it is
+the sample edge or a later one. ``EVENT_COUNT``, ``DROP_COUNT`` and
+``BROKEN_COUNT`` count every event as before, whether it sends or not.
+
 Settings of an event
 --------------------
 
-``CONTROL``, ``MASK_THRESHOLD`` and ``JET_THRESHOLD`` are copied in the cycle
+``CONTROL`` bits 0 and 1, ``MASK_THRESHOLD`` and ``JET_THRESHOLD`` are copied in the cycle
 that an event's start is accepted, and every step of that event uses the
 copy. A write that    completes before the start row is sampled applies to that
 event. A write whose handshake is still in progress when the start row
