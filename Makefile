@@ -413,8 +413,14 @@ eco1-synth: $(ECO_DIR)/src.done
 eco1-check-flow: eco1-layout $(ECO1_TREE)/Makefile
 	$(ECO1_MAKE) check-flow CHECK_FLOW_REPORTS="build/route/route_drc.rpt build/finish/finish_drc.rpt"
 
+# Spare cells used and the changed nets' pins, spans and wires
+.PHONY: eco1-spare-report
+eco1-spare-report: eco1-layout
+	@$(PNR_RUN) eco/spare_report.tcl 2>&1 | tee $(ECO_DIR)/spare_report.log | grep "^spare_report:\|^Error"
+	@grep -q "^spare_report: 24 changed nets" $(ECO_DIR)/spare_report.log
+
 # Checks and views of the ECO's layout
-eco1-checks: eco1-check-flow
+eco1-checks: eco1-check-flow eco1-spare-report
 	$(ECO1_MAKE) check-floorplan CHECK_FLOORPLAN_FLAGS="-spares-used build/connect/spares_used.txt"
 	$(ECO1_MAKE) check-straps check-vt decap-report scan-shift handoff
 	$(ECO1_MAKE) chip-route
