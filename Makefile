@@ -419,8 +419,23 @@ eco1-spare-report: eco1-layout
 	@$(PNR_RUN) eco/spare_report.tcl 2>&1 | tee $(ECO_DIR)/spare_report.log | grep "^spare_report:\|^Error"
 	@grep -q "^spare_report: 24 changed nets" $(ECO_DIR)/spare_report.log
 
+# The kit's DRC deck on the 10 um windows that the ECO's wires touch, on release 1.3's layout and the ECO's
+# The 21 fixed windows of make drc-rules miss the change, so this compares the two layouts where it lies.
+.PHONY: eco1-drc-windows
+eco1-drc-windows: eco1-layout
+	@$(PNR_RUN) eco/drc_windows.tcl 2>&1 | grep "^drc_windows:\|^Error"
+	DRC_AREA=listed DRC_WINDOWS=$(ECO_DIR)/drc_windows.tsv scripts/drc_rules.sh $(BUILD)/finish/$(TOP).gds $(ECO_DIR)/drc_eco_before
+	DRC_AREA=listed DRC_WINDOWS=$(ECO_DIR)/drc_windows.tsv scripts/drc_rules.sh $(ECO_DIR)/finish/$(TOP).gds $(ECO_DIR)/drc_eco_after
+	$(PYTHON_EXE) scripts/drc_compare.py --before $(ECO_DIR)/drc_eco_before --after $(ECO_DIR)/drc_eco_after \
+	    --before-def $(BUILD)/finish/$(TOP).def --after-def $(ECO_DIR)/finish/$(TOP).def $(addprefix --lef ,$(DRC_LEFS))
+
+# Wire shapes of the changed nets by layer, and a check that no other net's wiring changed
+.PHONY: eco1-shape-changes
+eco1-shape-changes: eco1-layout
+	$(PYTHON_EXE) eco/shape_changes.py $(BUILD)/finish/$(TOP).def $(ECO_DIR)/finish/$(TOP).def $(ECO_DIR)/connect/changed_nets.txt
+
 # Checks and views of the ECO's layout
-eco1-checks: eco1-check-flow eco1-spare-report
+eco1-checks: eco1-check-flow eco1-spare-report eco1-shape-changes
 	$(ECO1_MAKE) check-floorplan CHECK_FLOORPLAN_FLAGS="-spares-used build/connect/spares_used.txt"
 	$(ECO1_MAKE) check-straps check-vt decap-report scan-shift handoff
 	$(ECO1_MAKE) chip-route

@@ -35,18 +35,26 @@ rm -f "$deck" "$report" "$rules" "$log" "$out/klayout.time"
 # every layout of this die. Window (i, j) is the 10 um square at (10i, 10j) um, taken when i is 2
 # more than a multiple of 5 and j 1 more than a multiple of 4, and when it lies inside the die and
 # outside the notch. Each is cut with a 1 um margin so that shapes cut at its edge stay out of it,
-# and a marker counts only when its centre lies inside a window. DRC_AREA=die runs the whole die.
+# and a marker counts only when its centre lies inside a window. DRC_AREA=die runs the whole die, and
+# DRC_AREA=listed the windows that the table DRC_WINDOWS lists (left, bottom, right and top in um).
 area=${DRC_AREA:-windows}
 windows=$out/windows.tsv
 rm -f "$windows" "$out/windows.gds"
 case $area in
-windows)
-    say "cutting 21 windows of 10 um out of $gds"
-    python3 - "$gds" "$out/windows.gds" "$windows" <<'EOF' || fail "the windows could not be cut"
+windows|listed)
+    listed=
+    if [ "$area" = listed ]; then
+        listed=${DRC_WINDOWS:?DRC_AREA=listed needs DRC_WINDOWS}
+        [ -s "$listed" ] || fail "no window table $listed"
+        say "cutting the windows of $listed out of $gds"
+    else
+        say "cutting 21 windows of 10 um out of $gds"
+    fi
+    python3 - "$gds" "$out/windows.gds" "$windows" "$listed" <<'EOF' || fail "the windows could not be cut"
 import sys
 import klayout.db as db
 
-gds, clipped, table = sys.argv[1:]
+gds, clipped, table, listed = sys.argv[1:]
 layout = db.Layout()
 layout.read(gds)
 top = layout.top_cell()
@@ -54,14 +62,26 @@ die = db.Region(top.begin_shapes_rec(layout.find_layer(235, 0)))
 if die.is_empty():
     sys.exit(f"drc_rules: {gds} has no die outline on 235/0")
 windows = []
-for i in range(26):
-    for j in range(21):
-        window = db.DBox(10 * i, 10 * j, 10 * i + 10, 10 * j + 10)
-        inside = db.Region(window.to_itype(layout.dbu)).not_inside(die).is_empty()
-        if i % 5 == 2 and j % 4 == 1 and inside:
-            windows.append(window)
-if len(windows) != 21:
-    sys.exit(f"drc_rules: {len(windows)} windows fit the die, not 21")
+if listed:
+    for line in open(listed):
+        if line.startswith("#") or line.startswith("left"):
+            continue
+        left, bottom, right, top_edge = (float(field) for field in line.split())
+        window = db.DBox(left, bottom, right, top_edge)
+        if not db.Region(window.to_itype(layout.dbu)).not_inside(die).is_empty():
+            sys.exit(f"drc_rules: window {window} of {listed} leaves the die")
+        windows.append(window)
+    if not windows:
+        sys.exit(f"drc_rules: {listed} lists no window")
+else:
+    for i in range(26):
+        for j in range(21):
+            window = db.DBox(10 * i, 10 * j, 10 * i + 10, 10 * j + 10)
+            inside = db.Region(window.to_itype(layout.dbu)).not_inside(die).is_empty()
+            if i % 5 == 2 and j % 4 == 1 and inside:
+                windows.append(window)
+    if len(windows) != 21:
+        sys.exit(f"drc_rules: {len(windows)} windows fit the die, not 21")
 cells = layout.multi_clip(top.cell_index(), [w.enlarged(1, 1).to_itype(layout.dbu) for w in windows])
 output = layout.create_cell(top.name + "_windows")
 for cell in cells:
@@ -79,7 +99,7 @@ die)
     checked=$gds
     ;;
 *)
-    fail "DRC_AREA must be windows or die, not $area"
+    fail "DRC_AREA must be windows, listed or die, not $area"
     ;;
 esac
 
@@ -124,4 +144,4 @@ fi
 
 # Count the markers of each rule
 python3 "$(dirname "$0")/drc_report.py" "$report" "$rules" "scripts/drc_rules.sh $gds $out" \
-    $([ "$area" = windows ] && echo "$windows")
+    $([ "$area" != die ] && echo "$windows")
