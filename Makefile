@@ -434,6 +434,17 @@ eco1-drc-windows: eco1-layout
 eco1-shape-changes: eco1-layout
 	$(PYTHON_EXE) eco/shape_changes.py $(BUILD)/finish/$(TOP).def $(ECO_DIR)/finish/$(TOP).def $(ECO_DIR)/connect/changed_nets.txt
 
+# Read-back of the ECO's hand-off views, against the ECO's own sign-off slack
+ECO_HANDOFF_CHECK_REFERENCE ?= runs/signoff-14-eco1-slack.txt
+
+.PHONY: eco1-handoff-check eco1-file-clock-arrival
+eco1-handoff-check: eco1-layout $(ECO1_TREE)/Makefile
+	$(ECO1_MAKE) handoff-check HANDOFF_CHECK_REFERENCE=$(ECO_HANDOFF_CHECK_REFERENCE)
+
+eco1-file-clock-arrival: eco1-layout $(ECO1_TREE)/Makefile
+	$(ECO1_MAKE) file-clock-arrival FILE_CLOCK_CORNER=SS
+	$(ECO1_MAKE) file-clock-arrival FILE_CLOCK_CORNER=FF
+
 # Checks and views of the ECO's layout
 eco1-checks: eco1-check-flow eco1-spare-report eco1-shape-changes
 	$(ECO1_MAKE) check-floorplan CHECK_FLOORPLAN_FLAGS="-spares-used build/connect/spares_used.txt"

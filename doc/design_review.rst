@@ -495,3 +495,23 @@ reason for none, and the test or run that covers it. The runs are listed in
        stays empty.
      - That run, and the ECO's ``frozen``, ``equiv`` and ``rtl`` checks (run
        record "Release 1.4").
+
+Release 1.4 changes these expectations of the testbench, in the patch
+``eco/jet_enable.patch`` only. No check is removed or weakened.
+
+- ``ID`` reads 0x474A4602, not 0x474A4601, because its low byte is the
+  design revision, 0x02 on the metal revision.
+- ``CONTROL`` resets to 0x7, not 0x3, in the registers run and in the first
+  read after a core reset, because ``jet_enable`` resets to 1.
+- ``CONTROL``'s writable mask is 0x7, not 0x3, so the registers run's bit
+  patterns and walking bit cover bit 2.
+- Every read of ``CONTROL`` (the shared settings check and the read cut by a
+  configuration reset) expects bit 2 from the bench's model of
+  ``jet_enable``.
+- Every ``CONTROL`` write of the older runs carries bit 2 at its current
+  value, and the registers run's last write is 0x6, not 0x2, so those runs
+  still send their jets and compare them.
+- The jet monitor expects no word from an event that sampled ``jet_enable``
+  low, and fails on any word from it, as it still fails on part of an
+  event's words.
+

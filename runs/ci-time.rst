@@ -49,6 +49,23 @@ at release 1.2. The function lane took 576 s at release 1.2 and its checks
 are unchanged, so the whole run should stay near 10 minutes, well under the
 aim of 30, but that was not measured here.
 
+Release 1.4 run
+---------------
+
+Release 1.4 adds the ECO lane, which starts when the side lane ends, and
+the ECO with its flow gate at the end of the layout lane. The ECO lane's
+four parts ran one after the other with the CI's three sign-off jobs and an
+empty home folder, in a clean clone of commit 5561e06, from 14:31 on 23
+December 2026, beside release 1.4's release run on six jobs (excerpt in
+``runs/ci-release-1.4.txt``). All four passed, in 749 s: the sign-off
+command's lock to mutants of the ECO configuration in 674 s, ending OPEN on
+the mutant row alone, the 18-lane bench of the patched sources in 70 s and
+the two four-state runs in 3 s and 2 s. ``make eco1-layout`` took 33 s and
+its flow gate about 25 s in the working folder. With the side lane at 340 s
+(release 1.3), the whole run should end after about 1,100 s, under the aim
+of 30 minutes. The landing CI gives the measured total; no whole ``make
+test`` was run here.
+
 Where the time went
 -------------------
 
