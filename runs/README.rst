@@ -384,13 +384,35 @@ before and after them, and the load that every timed run saw.
      - 0
      - 19,426 cells
      - ``release-1.3.rst``
+   * - ECO layout 12:22, 23 December
+     - ``make eco1-layout`` of release 1.4 on release 1.3's layout: 11 spare
+       cells rewired, 24 nets rerouted with every other net held
+     - +16.93, flow
+     - 0
+     - +9.56, flow
+     - not read
+     - 0
+     - 19,426 cells
+     - ``release-1.4.rst``
+   * - Sign-off 14 layouts 13:08 and 13:13, 23 December
+     - ``make signoff`` of release 1.4 (commit f175034): release 1.3's
+       layout, same DEF as sign-off 12, and the ECO's, same DEF as 12:22;
+       then the ECO's release run
+     - +26.06, sign-off, both
+     - 0
+     - +9.43, sign-off, both
+     - not read
+     - 0
+     - 19,426 cells
+     - ``release-1.4.rst``
 
 Picture
 -------
 
-``layout.png`` is release 1.3's layout of 06:43 on 23 December 2026, whose
-DEF equals that of sign-off 12's layout of 07:24 (sha256 ``0a1aea374799``),
-drawn by ``make picture``. The standard cells are coloured by unit, the
+``layout.png`` is release 1.4's layout of 12:22 on 23 December 2026, the
+ECO's layout, whose DEF equals that of sign-off 14's ECO layout of 13:13
+(sha256 ``76546b7ce062``), drawn by ``make picture`` with ``PICTURE_DEF`` set
+to its DEF. The standard cells are coloured by unit, the
 decap cells in mint and the spare groups as black squares of at least
 2.5 um, the SRAMs by role and the ports by group, with the supply grid and
 the signal wires left out; the legend is in the picture.
