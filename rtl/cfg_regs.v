@@ -15,7 +15,8 @@ module cfg_regs (
   output [87:0] settings,
   input         count_event,
   input         count_drop,
-  input         count_broken
+  input         count_broken,
+  output reg    jet_enable
 );
 
   localparam [7:0] ADDRESS_ID = 8'h00;
@@ -25,7 +26,7 @@ module cfg_regs (
   localparam [7:0] ADDRESS_EVENT_COUNT = 8'h04;
   localparam [7:0] ADDRESS_DROP_COUNT = 8'h05;
   localparam [7:0] ADDRESS_BROKEN_COUNT = 8'h06;
-  localparam [31:0] DESIGN_ID = 32'h474A4601;
+  localparam [31:0] DESIGN_ID = 32'h474A4602;
 
   // Synchronize the bridge request
   wire request;
@@ -51,6 +52,7 @@ module cfg_regs (
     if (!rst_n) begin
       flow_enable <= 1'b1;
       mask_enable <= 1'b1;
+      jet_enable <= 1'b1;
       mask_threshold <= 10'd20;
       jet_threshold <= 10'd20;
     end else if (write_access) begin
@@ -58,6 +60,7 @@ module cfg_regs (
         ADDRESS_CONTROL: begin
           flow_enable <= bridge_wdata[0];
           mask_enable <= bridge_wdata[1];
+          jet_enable <= bridge_wdata[2];
         end
         ADDRESS_MASK_THRESHOLD:
           mask_threshold <= bridge_wdata[9:0];
@@ -92,7 +95,7 @@ module cfg_regs (
   always @(*)
     case (bridge_addr)
       ADDRESS_ID: read_value = DESIGN_ID;
-      ADDRESS_CONTROL: read_value = {30'd0, mask_enable, flow_enable};
+      ADDRESS_CONTROL: read_value = {29'd0, jet_enable, mask_enable, flow_enable};
       ADDRESS_MASK_THRESHOLD: read_value = {22'd0, mask_threshold};
       ADDRESS_JET_THRESHOLD: read_value = {22'd0, jet_threshold};
       ADDRESS_EVENT_COUNT: read_value = event_count;

@@ -88,6 +88,7 @@ module gambrel_jf #(
   wire        start_dropped;
   wire        event_broken;
   wire [1:0]  newest_slot;
+  wire        jet_enable;
 
   cfg_bridge u_cfg_bridge (
     .clk          (cfg_clk),
@@ -121,7 +122,8 @@ module gambrel_jf #(
     .settings      (settings),
     .count_event   (event_accepted),
     .count_drop    (start_dropped),
-    .count_broken  (event_broken)
+    .count_broken  (event_broken),
+    .jet_enable    (jet_enable)
   );
 
   // Rows in
@@ -215,6 +217,7 @@ module gambrel_jf #(
     .sort_finish        (sort_finish),
     .sort_finish_ahead  (sort_finish_ahead),
     .sort_done          (sort_done),
+    .jet_enable         (jet_enable),
     .send               (send)
   );
 

@@ -48,6 +48,7 @@ module sequencer #(
   output reg        sort_finish,
   output            sort_finish_ahead,
   input             sort_done,
+  input             jet_enable,
   output            send
 );
 
@@ -333,7 +334,7 @@ module sequencer #(
       sort_clear <= |sort_clear_hit;
       sort_finish <= |sort_finish_hit;
       if (|sort_finish_hit)
-        send_allowed <= ~context_broken[finish_hit_slot];
+        send_allowed <= ~context_broken[finish_hit_slot] & jet_enable;
     end
 
   assign sort_finish_ahead = |sort_finish_hit;
@@ -349,7 +350,7 @@ module sequencer #(
         if (!rst_n)
           send_due <= 1'b0;
         else
-          send_due <= |(retire_hit & ~context_broken);
+          send_due <= |(retire_hit & ~context_broken) & jet_enable;
 
       assign send = send_due;
     end
