@@ -31,8 +31,12 @@ module cfg_bridge (
   );
 
   // Start an access once the core acknowledge is low
+  // A request that was acknowledged stays marked until cfg_req is seen low. The bridge's reset
+  // leaves the mark, so a request held through a configuration reset is not run a second time.
   reg [1:0] state;
-  wire      start_access = (state == IDLE) && cfg_req && !core_ack_sync;
+  reg       request_answered;
+  wire      start_access = (state == IDLE) && cfg_req && !core_ack_sync && !request_answered;
+  wire      raise_ack = rst_n && (state == REQUEST) && core_ack_sync;
 
   // Hold the access for the core
   reg        request_write;
@@ -45,6 +49,13 @@ module cfg_bridge (
       request_addr <= cfg_addr;
       request_wdata <= cfg_wdata;
     end
+
+  // Mark the acknowledged request
+  always @(posedge clk)
+    if (!cfg_req)
+      request_answered <= 1'b0;
+    else if (raise_ack)
+      request_answered <= 1'b1;
 
   // Handshake state
   reg        request;
@@ -65,7 +76,7 @@ module cfg_bridge (
             request <= 1'b1;
           end
         REQUEST:
-          if (core_ack_sync) begin
+          if (raise_ack) begin
             state <= ACKNOWLEDGE;
             request <= 1'b0;
             acknowledge <= 1'b1;

@@ -3,6 +3,7 @@
 module cfg_regs (
   input         clk,
   input         rst_n,
+  input         bridge_rst_n,
   input         test_enable,
   input         bridge_req,
   input         bridge_write,
@@ -26,7 +27,7 @@ module cfg_regs (
   localparam [7:0] ADDRESS_EVENT_COUNT = 8'h04;
   localparam [7:0] ADDRESS_DROP_COUNT = 8'h05;
   localparam [7:0] ADDRESS_BROKEN_COUNT = 8'h06;
-  localparam [31:0] DESIGN_ID = 32'h474A4602;
+  localparam [31:0] DESIGN_ID = 32'h474A4603;
 
   // Synchronize the bridge request
   wire request;
@@ -37,9 +38,30 @@ module cfg_regs (
     .q   (request)
   );
 
+  // Synchronize the configuration reset
+  wire bridge_released;
+
+  sync_2ff bridge_reset_sync (
+    .clk (clk),
+    .d   (bridge_rst_n),
+    .q   (bridge_released)
+  );
+
+  // Wait for the bridge's reset
+  // The bridge's request holds its power-up value until the configuration reset acts, so an
+  // access is taken only once that reset has been released and the request has been seen low.
+  // A core reset leaves the flag, so a request made during a core reset alone is still served.
+  reg bridge_ready;
+
+  always @(posedge clk)
+    if (!bridge_released)
+      bridge_ready <= 1'b0;
+    else if (!request)
+      bridge_ready <= 1'b1;
+
   // Take a new access only outside reset
   reg  acknowledge;
-  wire access = request && !acknowledge && rst_n;
+  wire access = request && !acknowledge && rst_n && bridge_ready;
   wire write_access = access && bridge_write;
 
   // Registers

@@ -110,6 +110,7 @@ module gambrel_jf #(
   cfg_regs u_cfg_regs (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .bridge_rst_n  (cfg_rst_n),
     .test_enable   (scan_en),
     .bridge_req    (bridge_req),
     .bridge_write  (bridge_write),
