@@ -2,7 +2,6 @@
 
 BENCH_TOP := gambrel_jf_tb
 BENCH_DIR := build/bench
-BENCH_SOURCES := tb/gambrel_jf_tb.sv
 STDCELL_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 DESIGN_SOURCES := $(sort $(wildcard rtl/*.v)) tb/models/fakeregfile_128x64.v $(STDCELL_SEQ_MODEL)
 CORE_PERIOD_NS := 0.7127
@@ -18,9 +17,11 @@ BENCH_RUNS := \
 	+test=broken \
 	+test=core_reset \
 	+test=cfg_reset \
-	+test=registers
+	+test=registers \
+	+test=jet_enable \
+	+test=sample_edge
 
-FOUR_STATE_RUNS := +test=workload +test=core_reset
+FOUR_STATE_RUNS := +test=workload +test=core_reset +test=jet_enable +test=sample_edge
 FOUR_STATE_SEED := 1
 SIMULATOR ?= poppy
 
@@ -202,61 +203,3 @@ regfile-gate-fault: $(REGFILE_GATE_DIR)/fault/obj/$(REGFILE_GATE_TOP)
 	else \
 		echo "regfile-gate-fault: the bench did not fail on the faulty file model, see $$log"; exit 1; \
 	fi
-
-# Release 1.4 bench, 18-lane bench and four-state runs on the patched copy of the sources
-# These read the RTL and bench that the patch gives under $(ECO_SRC), because the targets above read
-# the unpatched files and never see the patch, its 18-lane branch included.
-ECO_BENCH_RUNS := $(BENCH_RUNS) +test=jet_enable +test=sample_edge
-ECO_BENCH_DIR := $(ECO_DIR)/bench
-ECO_BENCH18_DIR := $(ECO_DIR)/bench-lanes18
-ECO_BENCH_SOURCES := $(ECO_SRC)/$(BENCH_SOURCES)
-ECO_DESIGN_SOURCES := $(filter $(ECO_SRC)/rtl/%,$(ECO_SOURCES)) tb/models/fakeregfile_128x64.v $(STDCELL_SEQ_MODEL)
-
-$(ECO_BENCH_DIR)/obj/$(BENCH_TOP): $(ECO_BENCH_SOURCES) $(ECO_DESIGN_SOURCES)
-	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
-	@for file in $^; do test -f $$file || { echo "missing $$file"; exit 1; }; done
-	@mkdir -p $(ECO_BENCH_DIR)/obj
-	@echo "building the patched bench in $(ECO_BENCH_DIR)/obj"
-	verilator $(VERILATOR_FLAGS) -Mdir $(ECO_BENCH_DIR)/obj -o $(BENCH_TOP) $^ > $(ECO_BENCH_DIR)/build.log 2>&1 \
-		|| { tail -n 30 $(ECO_BENCH_DIR)/build.log; exit 1; }
-
-$(ECO_BENCH18_DIR)/$(notdir $(BENCH_SOURCES)): $(ECO_BENCH_SOURCES)
-	@mkdir -p $(ECO_BENCH18_DIR)
-	sed 's/^  gambrel_jf dut ($$/  $(BENCH18_INSTANCE)/' $< > $@
-	@test $$(grep -cF '$(BENCH18_INSTANCE)' $@) -eq 1 || { echo "bench-lanes18-eco1: no single design instance to hand the lane count to in $<"; rm -f $@; exit 1; }
-
-$(ECO_BENCH18_DIR)/obj/$(BENCH_TOP): $(ECO_BENCH18_DIR)/$(notdir $(BENCH_SOURCES)) $(ECO_DESIGN_SOURCES)
-	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
-	@for file in $^; do test -f $$file || { echo "missing $$file"; exit 1; }; done
-	@mkdir -p $(ECO_BENCH18_DIR)/obj
-	@echo "building the patched 18-lane bench in $(ECO_BENCH18_DIR)/obj"
-	verilator $(VERILATOR_FLAGS) -GLANES=18 -Mdir $(ECO_BENCH18_DIR)/obj -o $(BENCH_TOP) $^ > $(ECO_BENCH18_DIR)/build.log 2>&1 \
-		|| { tail -n 30 $(ECO_BENCH18_DIR)/build.log; exit 1; }
-
-$(ECO_BENCH_DIR)/four_state.f: $(ECO_BENCH_SOURCES) $(ECO_DESIGN_SOURCES)
-	@mkdir -p $(ECO_BENCH_DIR)
-	@for file in $^; do test -f $$file || { echo "missing $$file"; exit 1; }; echo $$file; done > $@
-
-$(ECO_BENCH18_DIR)/four_state.f: $(ECO_BENCH18_DIR)/$(notdir $(BENCH_SOURCES)) $(ECO_DESIGN_SOURCES)
-	@mkdir -p $(ECO_BENCH18_DIR)
-	@for file in $^; do test -f $$file || { echo "missing $$file"; exit 1; }; echo $$file; done > $@
-
-.PHONY: bench-eco1 bench-lanes18-eco1 four-state-eco1 four-state-lanes18-eco1
-bench-eco1 bench-lanes18-eco1: BENCH_RUNS := $(ECO_BENCH_RUNS)
-four-state-eco1 four-state-lanes18-eco1: FOUR_STATE_RUNS := $(FOUR_STATE_RUNS) +test=jet_enable +test=sample_edge
-
-bench-eco1: $(ECO_BENCH_DIR)/obj/$(BENCH_TOP)
-	$(call run_bench,$(ECO_BENCH_DIR))
-
-# Run every entry at 18 lanes, then require the period in the workload's figure
-bench-lanes18-eco1: $(ECO_BENCH18_DIR)/obj/$(BENCH_TOP)
-	$(call run_bench,$(ECO_BENCH18_DIR))
-	@grep "^FIGURE" $(ECO_BENCH18_DIR)/test_workload.log
-	@grep -qx "FIGURE cycles_per_event $(BENCH18_PERIOD)" $(ECO_BENCH18_DIR)/test_workload.log \
-		|| { echo "bench-lanes18-eco1: the workload did not give $(BENCH18_PERIOD) cycles per event"; exit 1; }
-
-four-state-eco1: $(ECO_BENCH_DIR)/four_state.f
-	$(call run_four_state,$(ECO_BENCH_DIR),)
-
-four-state-lanes18-eco1: $(ECO_BENCH18_DIR)/four_state.f
-	$(call run_four_state,$(ECO_BENCH18_DIR),-G LANES=18)
