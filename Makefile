@@ -11,14 +11,13 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 EARLY_JOBS ?= $(SIGNOFF_JOBS)
 
-# Release 1.4 metal-only change
-# Its RTL and testbench changes are one patch, applied to a copy of the release 1.3 sources.
-ECO_DIR := $(BUILD)/eco1
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/jet_enable.patch
-ECO_BASE_SOURCES := $(sort $(wildcard rtl/*.v)) tb/gambrel_jf_tb.sv
-ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(ECO_BASE_SOURCES))
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
+# Testbench
+# tb/gambrel_jf_tb.sv stays as frozen at release 1.3, and the changes since then are one patch,
+# applied to a copy that the simulator and the sign-off command run.
+BENCH_FROZEN := tb/gambrel_jf_tb.sv
+BENCH_PATCH := tb/gambrel_jf_tb.patch
+BENCH_COPY_DIR := $(BUILD)/src
+BENCH_SOURCES := $(BENCH_COPY_DIR)/$(BENCH_FROZEN)
 
 # Tool command lines live in tools/
 include tools/tools.mk
@@ -54,13 +53,7 @@ help:
 	@echo "make scan-shift       scan shift simulation through every chain"
 	@echo "make equivalence      synthesized netlist against the RTL"
 	@echo "make regfile-gate     register file wrapper with its clock gates working and held open"
-	@echo "make eco1-src         the release 1.4 patch applied to a copy of the sources in $(ECO_SRC)"
-	@echo "make bench-eco1       testbench runs on the patched RTL (also bench-lanes18-eco1, four-state-eco1, four-state-lanes18-eco1)"
-	@echo "make signoff-bench-eco1  lock, design, bench, coverage and mutants of the release 1.4 configuration"
-	@echo "make eco1-synth       synthesis of the patched RTL to $(ECO_DIR)/synth"
-	@echo "make eco1-layout      the metal-only ECO on release 1.3's layout, to $(ECO_DIR)/finish"
-	@echo "make eco1-checks      flow gate, floorplan, straps, Vt, decap, scan shift, hand-off views and chip route of the ECO"
-	@echo "make eco1-handoff-update  copy the ECO's abstract and timing models into handoff/eco1 for a release"
+	@echo "make bench-src        the testbench patch applied to a copy of the frozen testbench in $(BENCH_COPY_DIR)"
 	@echo "make test             what CI runs"
 	@echo "make signoff          every stage from a clean build, then the sign-off command"
 	@echo "make testbench-record SIGNOFF_NAME=... SIGNOFF_LAYOUT=... SIGNOFF_COMMIT=...  runs/testbench.rst from a sign-off folder"
@@ -68,42 +61,34 @@ help:
 # Layout through finish
 layout: finish
 
-# Patched copy of the sources for the metal-only change
-# The copy is rebuilt only when the content of the patch or of a source changes. A hunk that needs an
+# Patched copy of the frozen testbench
+# The copy is rebuilt only when the content of the patch or of the bench changes. A hunk that needs an
 # offset or fuzz stops the build, because the change must land exactly on the lines it was written for.
-.PHONY: eco1-src signoff-bench-eco1
-eco1-src: $(ECO_DIR)/src.done
+.PHONY: bench-src
+bench-src: $(BENCH_SOURCES)
 
-$(ECO_DIR)/inputs.sha: $(ECO_PATCH) $(ECO_BASE_SOURCES) FORCE
+$(BENCH_COPY_DIR)/inputs.sha: $(BENCH_PATCH) $(BENCH_FROZEN) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCH) $(ECO_BASE_SOURCES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: patch or sources changed"; fi
+	@sha256sum $(BENCH_PATCH) $(BENCH_FROZEN) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "bench-src: patch or bench changed"; fi
 
-$(ECO_DIR)/src.done: $(ECO_DIR)/inputs.sha
-	@rm -rf $@ $(ECO_SRC) $(ECO_SRC).new
-	@mkdir -p $(ECO_SRC).new
-	@tar -cf - $(ECO_BASE_SOURCES) | tar -xmf - -C $(ECO_SRC).new
-	@echo "eco1: applying $(ECO_PATCH) to a copy of the sources in $(ECO_SRC)"
-	@patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO_SRC).new \
-		< $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1 \
-		|| { cat $(ECO_DIR)/patch.log; echo "eco1: FAIL, $(ECO_PATCH) does not apply cleanly"; exit 1; }
-	@cat $(ECO_DIR)/patch.log
-	@if grep -qiE "offset|fuzz|reversed|skipping|failed" $(ECO_DIR)/patch.log; then \
-		echo "eco1: FAIL, $(ECO_PATCH) applies only with an offset or fuzz"; exit 1; fi
-	@mv $(ECO_SRC).new $(ECO_SRC)
-	@touch $@
-
-$(ECO_SOURCES): $(ECO_DIR)/src.done ;
-
-# Sign-off command on the patched sources alone
-signoff-bench-eco1: $(ECO_DIR)/src.done
-	@mkdir -p $(ECO_DIR)/signoff
-	@echo "signoff-bench-eco1: lock, design, bench, coverage and mutants at $(SIGNOFF_JOBS) jobs, log in $(ECO_DIR)/signoff/bench.log"
-	set -o pipefail; signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-		--out $(ECO_DIR)/signoff/bench | tee $(ECO_DIR)/signoff/bench.log
+$(BENCH_SOURCES): $(BENCH_COPY_DIR)/inputs.sha
+	@rm -rf $(BENCH_COPY_DIR)/new
+	@mkdir -p $(BENCH_COPY_DIR)/new/$(dir $(BENCH_FROZEN))
+	@cp $(BENCH_FROZEN) $(BENCH_COPY_DIR)/new/$(BENCH_FROZEN)
+	@echo "bench-src: applying $(BENCH_PATCH) to a copy of $(BENCH_FROZEN)"
+	@patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(BENCH_COPY_DIR)/new \
+		< $(BENCH_PATCH) > $(BENCH_COPY_DIR)/patch.log 2>&1 \
+		|| { cat $(BENCH_COPY_DIR)/patch.log; echo "bench-src: FAIL, $(BENCH_PATCH) does not apply cleanly"; exit 1; }
+	@cat $(BENCH_COPY_DIR)/patch.log
+	@if grep -qiE "offset|fuzz|reversed|skipping|failed" $(BENCH_COPY_DIR)/patch.log; then \
+		echo "bench-src: FAIL, $(BENCH_PATCH) applies only with an offset or fuzz"; exit 1; fi
+	@mkdir -p $(@D)
+	@mv $(BENCH_COPY_DIR)/new/$(BENCH_FROZEN) $@
+	@rm -rf $(BENCH_COPY_DIR)/new
 
 # Sign-off command on the sources alone
-signoff-bench:
+signoff-bench: $(BENCH_SOURCES)
 	@mkdir -p $(BUILD)/signoff
 	@echo "signoff-bench: lock, design, bench, coverage and mutants at $(SIGNOFF_JOBS) jobs, log in $(BUILD)/signoff/bench.log"
 	set -o pipefail; signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
@@ -310,8 +295,7 @@ TEST_DIR := $(BUILD)/test
 TEST_JOBS := 8
 TEST_SIGNOFF_JOBS := 3
 TEST_EARLY_JOBS := 4
-TEST_PARTS := model signoff-bench bench-lanes18 regfile-gate regfile-gate-fault layout check-flow check-floorplan check-vt decap-report early equivalence \
-              eco1-layout eco1-check-flow signoff-bench-eco1 bench-lanes18-eco1 four-state-eco1 four-state-lanes18-eco1
+TEST_PARTS := model signoff-bench bench-lanes18 regfile-gate regfile-gate-fault layout check-flow check-floorplan check-vt decap-report early equivalence
 
 test:
 	@rm -rf $(TEST_DIR)
@@ -334,14 +318,11 @@ test:
 	if [ $$status -ne 0 ]; then echo "test: FAIL, make ended with status $$status"; exit 1; fi
 
 # Lanes
-# The ECO lane starts when the side lane ends, so it takes the side lane's threads and no more.
-.PHONY: test-lanes test-lane-function test-lane-layout test-lane-side test-lane-eco
-test-lanes: test-lane-function test-lane-layout test-lane-side test-lane-eco
+.PHONY: test-lanes test-lane-function test-lane-layout test-lane-side
+test-lanes: test-lane-function test-lane-layout test-lane-side
 test-lane-function: test-signoff-bench
-test-lane-layout: test-layout .WAIT test-check-flow .WAIT test-equivalence .WAIT test-check-floorplan test-check-vt test-decap-report \
-                  .WAIT test-eco1-layout .WAIT test-eco1-check-flow
+test-lane-layout: test-layout .WAIT test-check-flow .WAIT test-equivalence .WAIT test-check-floorplan test-check-vt test-decap-report
 test-lane-side: test-model test-bench-lanes18 test-regfile-gate test-regfile-gate-fault .WAIT test-early
-test-lane-eco: test-lane-side .WAIT test-signoff-bench-eco1 .WAIT test-bench-lanes18-eco1 .WAIT test-four-state-eco1 .WAIT test-four-state-lanes18-eco1
 
 # Mark a part passed with its time into the run
 define test_part
@@ -352,125 +333,13 @@ test-$(1): $(1)
 endef
 $(foreach part,$(TEST_PARTS),$(eval $(call test_part,$(part))))
 
-# Release 1.4: jet enable ECO on release 1.3's finished layout
-# The ECO's stages read release 1.3's database and write $(BUILD)/eco1. Its views and checks are made by
-# the release 1.3 targets, run in $(BUILD)/eco1/tree, whose build folder is $(BUILD)/eco1, so that
-# neither the flow scripts nor release 1.3's files change. ECO1_KEEP stops that inner make from
-# rebuilding the ECO's layout and chains by release 1.3's flow.
-ECO1_TREE := $(ECO_DIR)/tree
-ECO1_LINKS := Makefile tools model flow constraints eco scripts tests tb doc signoff runs design.json
-ECO1_KEEP := $(addprefix -o build/,finish/$(TOP).def finish/$(TOP).odb finish/$(TOP).gds finish/$(TOP).v \
-               place/scan_chains.txt place/4_place.def)
-
-# Stage rule: $(call eco_stage,STAGE,INPUTS,OUTPUTS,COMMAND)
-# As for the flow's stages, a stage is redone only when the content of an input changes.
-define eco_stage
-$(ECO_DIR)/$(1)/inputs.sha: $(2) FORCE
-	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco1: inputs of $(1) changed"; fi
-
-$(3) &: $(ECO_DIR)/$(1)/inputs.sha
-	@echo "eco1: running $(1), log in $(ECO_DIR)/$(1)/$(1).log"
-	@$(4) > $(ECO_DIR)/$(1)/$(1).log 2>&1 || { tail -n 20 $(ECO_DIR)/$(1)/$(1).log; echo "eco1: $(1) failed"; exit 1; }
-	@grep "^eco1:\|^splice: [0-9]" $(ECO_DIR)/$(1)/$(1).log || true
-endef
-
-$(eval $(call eco_stage,connect,eco/connect.tcl flow/settings.tcl $(BUILD)/finish/$(TOP).odb,\
-  $(ECO_DIR)/connect/$(TOP).def $(ECO_DIR)/connect/changed_nets.txt $(ECO_DIR)/connect/spares_used.txt,$(PNR_RUN) eco/connect.tcl))
-$(eval $(call eco_stage,route,eco/route.tcl flow/settings.tcl $(ECO_DIR)/connect/$(TOP).def $(ECO_DIR)/connect/changed_nets.txt,\
-  $(ECO_DIR)/route/scratch.def,$(PNR_RUN) eco/route.tcl))
-$(eval $(call eco_stage,splice,eco/splice.py $(ECO_DIR)/connect/$(TOP).def $(ECO_DIR)/route/scratch.def,\
-  $(ECO_DIR)/splice/$(TOP).def,$(PYTHON_EXE) eco/splice.py $(ECO_DIR)/connect/$(TOP).def $(ECO_DIR)/route/scratch.def \
-  $(ECO_DIR)/connect/changed_nets.txt $(ECO_DIR)/splice/$(TOP).def))
-$(eval $(call eco_stage,finish,eco/finish.tcl flow/settings.tcl $(ECO_DIR)/splice/$(TOP).def,\
-  $(ECO_DIR)/finish/$(TOP).def $(ECO_DIR)/finish/$(TOP).odb $(ECO_DIR)/finish/$(TOP).gds $(ECO_DIR)/finish/$(TOP).v,\
-  $(PNR_RUN) eco/finish.tcl))
-
-# Inner tree for the release 1.3 targets on the ECO's layout
-# The spare flop keeps its place in its chain, so release 1.3's chain list serves the ECO too.
-$(ECO1_TREE)/Makefile: $(BUILD)/place/scan_chains.txt
-	@mkdir -p $(ECO1_TREE) $(ECO_DIR)/place
-	@for link in $(ECO1_LINKS); do ln -sfn $(CURDIR)/$$link $(ECO1_TREE)/$$link; done
-	@ln -sfn .. $(ECO1_TREE)/build
-	@mkdir -p $(ECO1_TREE)/handoff
-	@cp $(BUILD)/place/scan_chains.txt $(ECO_DIR)/place/scan_chains.txt
-	@touch -r $(BUILD)/place/scan_chains.txt $(ECO_DIR)/place/scan_chains.txt
-
-ECO1_MAKE = $(MAKE) --no-print-directory -C $(ECO1_TREE) $(ECO1_KEEP)
-
-.PHONY: eco1-synth eco1-layout eco1-check-flow eco1-checks eco1-handoff-update
-eco1-layout: $(ECO_DIR)/finish/$(TOP).def
-
-# Synthesis of the patched RTL by the unchanged synthesis script, for sign-off's equivalence check
-ECO_RTL := $(filter $(ECO_SRC)/rtl/%,$(ECO_SOURCES))
-
-eco1-synth: $(ECO_DIR)/src.done
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_SOURCES="$(ECO_RTL)"
-
-# Flow gate on the ECO's layout
-# The ECO's own route and finish reports stand for the route and ECO stages' reports.
-eco1-check-flow: eco1-layout $(ECO1_TREE)/Makefile
-	$(ECO1_MAKE) check-flow CHECK_FLOW_REPORTS="build/route/route_drc.rpt build/finish/finish_drc.rpt"
-
-# Spare cells used and the changed nets' pins, spans and wires
-.PHONY: eco1-spare-report
-eco1-spare-report: eco1-layout
-	@$(PNR_RUN) eco/spare_report.tcl 2>&1 | tee $(ECO_DIR)/spare_report.log | grep "^spare_report:\|^Error"
-	@grep -q "^spare_report: 24 changed nets" $(ECO_DIR)/spare_report.log
-
-# The kit's DRC deck on the 10 um windows that the ECO's wires touch, on release 1.3's layout and the ECO's
-# The 21 fixed windows of make drc-rules miss the change, so this compares the two layouts where it lies.
-.PHONY: eco1-drc-windows
-eco1-drc-windows: eco1-layout
-	@$(PNR_RUN) eco/drc_windows.tcl 2>&1 | grep "^drc_windows:\|^Error"
-	DRC_AREA=listed DRC_WINDOWS=$(ECO_DIR)/drc_windows.tsv scripts/drc_rules.sh $(BUILD)/finish/$(TOP).gds $(ECO_DIR)/drc_eco_before
-	DRC_AREA=listed DRC_WINDOWS=$(ECO_DIR)/drc_windows.tsv scripts/drc_rules.sh $(ECO_DIR)/finish/$(TOP).gds $(ECO_DIR)/drc_eco_after
-	$(PYTHON_EXE) scripts/drc_compare.py --before $(ECO_DIR)/drc_eco_before --after $(ECO_DIR)/drc_eco_after \
-	    --before-def $(BUILD)/finish/$(TOP).def --after-def $(ECO_DIR)/finish/$(TOP).def $(addprefix --lef ,$(DRC_LEFS))
-
-# Wire shapes of the changed nets by layer, and a check that no other net's wiring changed
-.PHONY: eco1-shape-changes
-eco1-shape-changes: eco1-layout
-	$(PYTHON_EXE) eco/shape_changes.py $(BUILD)/finish/$(TOP).def $(ECO_DIR)/finish/$(TOP).def $(ECO_DIR)/connect/changed_nets.txt
-
-# Read-back of the ECO's hand-off views, against the ECO's own sign-off slack
-ECO_HANDOFF_CHECK_REFERENCE ?= runs/signoff-14-eco1-slack.txt
-
-.PHONY: eco1-handoff-check eco1-file-clock-arrival
-eco1-handoff-check: eco1-layout $(ECO1_TREE)/Makefile
-	$(ECO1_MAKE) handoff-check HANDOFF_CHECK_REFERENCE=$(ECO_HANDOFF_CHECK_REFERENCE)
-
-eco1-file-clock-arrival: eco1-layout $(ECO1_TREE)/Makefile
-	$(ECO1_MAKE) file-clock-arrival FILE_CLOCK_CORNER=SS
-	$(ECO1_MAKE) file-clock-arrival FILE_CLOCK_CORNER=FF
-
-# Checks and views of the ECO's layout
-eco1-checks: eco1-check-flow eco1-spare-report eco1-shape-changes
-	$(ECO1_MAKE) check-floorplan CHECK_FLOORPLAN_FLAGS="-spares-used build/connect/spares_used.txt"
-	$(ECO1_MAKE) check-straps check-vt decap-report scan-shift handoff
-	$(ECO1_MAKE) chip-route
-
-# Copy the ECO's abstract and timing models into handoff/eco1 for a release
-eco1-handoff-update: eco1-layout $(ECO1_TREE)/Makefile
-	$(ECO1_MAKE) handoff
-	@mkdir -p handoff/eco1
-	@for view in $(HANDOFF_COMMITTED); do cp $(ECO_DIR)/handoff/$$view handoff/eco1/$$view; echo "eco1-handoff-update: handoff/eco1/$$view"; done
-
 # Whole sign-off from a clean build
-# Release 1.3 is rebuilt and judged first, then the ECO on its layout. Both configurations run even
-# when the first fails, and the target fails if either does.
 signoff:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan power_grid place cts route eco finish handoff scan_shift eco1)
-	$(MAKE) layout
+	rm -rf $(addprefix $(BUILD)/,src synth floorplan power_grid place cts route eco finish handoff scan_shift)
+	$(MAKE) layout bench-src
 	$(MAKE) check-flow check-floorplan check-straps check-vt decap-report decap-capacitance scan-shift four-state equivalence handoff
-	$(MAKE) chip-route
-	$(MAKE) eco1-synth eco1-layout
-	$(MAKE) eco1-checks bench-lanes18-eco1 four-state-eco1 four-state-lanes18-eco1
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	exit $$status
+	$(MAKE) chip-route bench-lanes18 four-state-lanes18
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Testbench record from a sign-off folder
 # The record names its run, so the name, the layout time and the flow commit must be given.

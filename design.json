@@ -52,7 +52,7 @@
   "bench": {
     "top": "gambrel_jf_tb",
     "files": [
-      "tb/gambrel_jf_tb.sv"
+      "build/src/tb/gambrel_jf_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -69,7 +69,9 @@
       "+test=broken",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=jet_enable",
+      "+test=sample_edge"
     ],
     "timescale": "1ns/1ps"
   },
