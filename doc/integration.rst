@@ -315,7 +315,11 @@ Reset alone      Outcome
                  low and the core's registers keep their values. The bridge
                  starts no new request until it sees the core's acknowledge
                  low. A write cut by the reset may or may not have taken
-                 effect.
+                 effect. A request raised during the reset is served after
+                 it. A request acknowledged before the reset and still held
+                 high is not performed again. The core takes no access
+                 until this reset has acted and been released, so the two
+                 resets may be released in either order at power-up.
 ===============  ==========================================================
 
 Do not begin a core reset within three cycles before a set of jet words, or

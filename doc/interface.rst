@@ -4,6 +4,7 @@ Gambrel-JF interface
 Gambrel-JF has two clock domains. The core clock ``core_clk`` runs the rows
 in, the jets out and every register. The configuration clock ``cfg_clk`` runs
 only the register port's bridge. The clocks are asynchronous to each other.
+``cfg_clk`` may stop while no access is under way.
 
 Ports
 -----
@@ -46,7 +47,7 @@ Rows in
 -------
 
 A row is sampled on every rising edge of ``core_clk`` at which
-``tower_valid`` is    high. ``tower_start`` is looked at only together with
+``tower_valid`` is high. ``tower_start`` is looked at only together with
 ``tower_valid``. There is no backpressure.
 
 An event starts with a row that has ``tower_start`` high. Let ``c`` be the
@@ -60,8 +61,9 @@ event are ignored.
 An accepted event needs ``tower_valid`` high in each of the 63 cycles after
 its start, with ``tower_start`` low in all of them. If a row is missing, or a
 second start arrives among them, the event is broken. A broken event is
-counted in ``BROKEN_COUNT`` and sends no jets. It still counts as the last
-accepted start for    the spacing rule, and a second start that broke it is
+counted in ``BROKEN_COUNT`` and sends no jets. It is counted on the second
+rising edge after the edge that samples the row that breaks it. It still counts as the last
+accepted start for the spacing rule, and a second start that broke it is
 dropped and counted in ``DROP_COUNT`` too.
 
 The 18-lane build, which is not signed off, takes one event every 280
@@ -74,7 +76,7 @@ Jets out
 
 Each accepted event that is not broken sends exactly three jet words on
 consecutive cycles, with ``jet_valid`` high on all three and ``jet_start``
-high on the first.    Word ``w`` carries jets ``4w`` to ``4w+3`` in the order
+high on the first. Word ``w`` carries jets ``4w`` to ``4w+3`` in the order
 given by the specification, so word 0 holds the four highest. The third word
 is launched exactly ``LATENCY`` = 390 cycles after the edge that sampled the
 start row, the same for every event. ``jet_data`` and ``jet_start`` are zero whenever ``jet_valid``
@@ -85,7 +87,7 @@ Register port
 
 The port uses a four-phase request and acknowledge handshake on ``cfg_clk``.
 The master drives ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` and raises
-``cfg_req``, holds    them until it samples ``cfg_ack`` high, then lowers
+``cfg_req``, holds them until it samples ``cfg_ack`` high, then lowers
 ``cfg_req``. ``cfg_ack`` falls after ``cfg_req`` has fallen, and the master
 must see it low before it raises the next request. Read data is valid on
 ``cfg_rdata`` while ``cfg_ack`` is high. A write returns zero on
@@ -95,14 +97,14 @@ Registers
 ---------
 
 Addresses select 32-bit registers. The counters are 32 bits wide and wrap
-from 0xFFFFFFFF to    0. Bits that are not listed read as zero and
+from 0xFFFFFFFF to 0. Bits that are not listed read as zero and
 ignore writes. Addresses that are not listed read as zero and ignore writes,
 and every access is acknowledged.
 
 =======  ==================  ====  ==========  ============================================
 Address  Name                Type  Reset       Fields
 =======  ==================  ====  ==========  ============================================
-0x00     ``ID``              RO    0x474A4602  design identifier, low byte the design revision
+0x00     ``ID``              RO    0x474A4603  design identifier, low byte the design revision
 0x01     ``CONTROL``         RW    0x00000007  bit 0 ``flow_enable``, bit 1 ``mask_enable``,
                                                bit 2 ``jet_enable``
 0x02     ``MASK_THRESHOLD``  RW    0x00000014  bits 9:0, pass-2 seed threshold
@@ -112,10 +114,9 @@ Address  Name                Type  Reset       Fields
 0x06     ``BROKEN_COUNT``    RO    0           broken events
 =======  ==================  ====  ==========  ============================================
 
-The table gives release 1.4, the metal revision. ``ID``'s low byte is the
-design revision: 0x01 for the base layout of releases 1.0 to 1.3, whose
-``ID`` reads 0x474A4601 and whose ``CONTROL`` has no bit 2 and resets to
-0x00000003, and 0x02 for release 1.4.
+``ID``'s low byte is the design revision: 0x01 for releases 1.0 to 1.3,
+whose ``CONTROL`` has no bit 2 and resets to 0x00000003, 0x02 for release
+1.4, the metal revision, and 0x03 for release 1.5, which the table gives.
 
 Jet output enable
 -----------------
@@ -135,12 +136,12 @@ the sample edge or a later one. ``EVENT_COUNT``, ``DROP_COUNT`` and
 Settings of an event
 --------------------
 
-``CONTROL`` bits 0 and 1, ``MASK_THRESHOLD`` and ``JET_THRESHOLD`` are copied in the cycle
-that an event's start is accepted, and every step of that event uses the
-copy. A write that    completes before the start row is sampled applies to that
+``CONTROL`` bits 0 and 1, ``MASK_THRESHOLD`` and ``JET_THRESHOLD`` are copied on the second
+rising edge after the edge that samples the start row, and every step of that event uses the
+copy. A write that completes before the start row is sampled applies to that
 event. A write whose handshake is still in progress when the start row
 arrives applies either to that event or to the next one; the order is free,
-but an event never    sees some fields old and others new.
+but an event never sees some fields old and others new.
 
 A counter that is read in the cycle that it counts returns either value;
 the order is free.
@@ -148,7 +149,7 @@ the order is free.
 A register access takes about 100 core cycles from request to the fall of the
 acknowledge, because the request and the acknowledge each cross a two-flop
 synchronizer. At 140-cycle spacing, only one settings register can therefore
-be changed between    two events.
+be changed between two events.
 
 Resets
 ------
@@ -158,13 +159,14 @@ its own domain. Each reset must be held low for at least three cycles of its
 own clock. It takes effect from the third rising edge of its clock after the
 port falls.
 
-A core reset alone    discards every event in flight, so none of them sends a
+A core reset alone discards every event in flight, so none of them sends a
 jet. A reset that arrives while an event's words are leaving cuts the rest of
 them, and the receiver must discard a set of fewer than three words. It holds ``jet_valid`` low, returns every register to its reset value,
 clears the counters and forgets the last accepted start. Rows that arrive
 during it are ignored. The reset ends when its synchronizer releases, and a
 start sampled on the third rising edge of ``core_clk`` after ``core_rst_n``
-rises, or later, is accepted. A reset must not begin within three cycles
+rises, or later, is accepted. A start on the first or second edge is ignored
+with its rows and not counted. A reset must not begin within three cycles
 before a set of jet words, or the set may be cut. A
 request that arrives during a core reset is not acknowledged until the reset
 has ended. An acknowledge that was already raised stays high, with its read
@@ -173,5 +175,13 @@ data, until ``cfg_req`` falls, even through a core reset.
 A configuration reset alone resets only the bridge: ``cfg_ack`` goes low and
 the core's registers keep their values. After it, the bridge starts no new
 request until it sees the core's acknowledge low, so an access cut by the
-reset is completed    or abandoned inside the core before the next one starts.
-A write cut by a configuration reset may or may not have taken effect.
+reset is completed or abandoned inside the core before the next one starts.
+A write cut by a configuration reset may or may not have taken effect, and
+the bridge serves it again if ``cfg_req`` is still high. A request raised
+during it is served after it ends. A request that was acknowledged before
+the reset and is still held high is not performed again, and the next access
+starts only after ``cfg_req`` has been seen low.
+
+The core takes no access from the bridge until the configuration reset has
+acted and been released, so the two resets may be released in either order
+at power-up.

@@ -190,6 +190,11 @@ Bits         Field
 A reported jet always has ET of at least 1, because its seed exceeds a
 threshold of at least 0, so a zero word marks an empty entry.
 
+An event sends its words only if ``jet_enable`` (``CONTROL`` bit 2) is 1 on
+its sample edge, where the sequencer takes the send decision together with
+the broken flag (``send_allowed``, and ``send_due`` in the 18-lane build).
+The interface document gives that edge.
+
 Clocks and resets
 -----------------
 
@@ -217,7 +222,26 @@ Two signals cross from the configuration domain to the core and one crosses
 back, each through a two-flop synchronizer. The request crosses to the core,
 and the address, direction and write data are held stable while it is high.
 The acknowledge crosses back, and the read data are held stable while it is
-high. No other signal crosses between the domains.
+high. The configuration reset port also enters a two-flop synchronizer of
+the core's own. No other signal crosses between the domains.
+
+The bridge's request, address, direction and data hold their power-up values
+until the configuration reset acts on the third ``cfg_clk`` edge, and
+``cfg_clk`` may not run yet when the core leaves its reset. The core
+therefore takes an access only after its copy of ``cfg_rst_n`` has shown the
+reset released and it has then seen the request low (``bridge_ready``). A
+configuration reset clears that flag and a core reset leaves it, so a request
+made during a core reset alone is served after it. The port rises only after
+the bridge's reset has acted, and the request changes only on ``cfg_clk``
+edges, 10 ns apart, while the core's copies of the port and of the request
+each lag by two core cycles. So the low request that opens the port is the
+one that the reset left.
+
+The bridge marks a request as answered when it raises ``cfg_ack`` and clears
+the mark when it sees ``cfg_req`` low (``request_answered``). Its reset
+leaves the mark, so a request that the master holds past its acknowledge
+through a configuration reset is not started again, and a request cut by the
+reset before its acknowledge is.
 
 Scan and clock gating
 ---------------------
@@ -520,56 +544,15 @@ The floorplan check holds every group to these cells, flavors and
 connections and to the grid. The integration notes list the groups and how
 a metal-only change uses them.
 
-Metal revision 0x02 on the spares
----------------------------------
+Release 1.4's metal revision
+----------------------------
 
-Release 1.4 adds ``jet_enable`` (``CONTROL`` bit 2) and changes the design
-revision in ``ID`` from 0x01 to 0x02 as a metal-only change on release 1.3's
-finished layout. No cell is added, removed, moved or resized, and fill and
-decap stay. The change uses two spare groups. ``spare_g44`` stands at the
-register port, 9 um from ``flow_enable``, and gives the register, its write
-and reset logic, the read term and the revision bits. ``spare_g39`` stands
-8 um from ``send_allowed`` and gates the send decision. The two groups are
-about 120 um apart, which leaves a logic spare (23 fF at SS, about 130 um of
-wire) no margin, so the complement of ``jet_enable`` crosses on the port
-group's ``BUFx4``.
-
-The table maps each term to its spare cell. The span is the half perimeter
-of the net's pins on release 1.3's layout, which bounds the wire that the
-term needs, and ``QN`` is the spare flop's output, which is ``~jet_enable``.
-
-==========================  ==========================================  ========
-Spare cell                  Function and inputs                         Span um
-==========================  ==========================================  ========
-``spare_g44_flop``          holds ``jet_enable``, keeps its clock,      2.4
-                            ``SE`` and its place in its chain
-``spare_g44_oai22``         ``mux`` = load ? wdata[2] : ``jet_enable``  15.7
-                            (load: CONTROL write or core reset)
-``spare_g44_nor2_0``        ``~(mux | core_reset)``                     0.5
-``spare_g44_inv_0``         flop data, 1 in reset                       2.4
-``spare_g44_xor2``          read bit 1 XOR (address 0 decode), so       7.9
-                            ``ID`` reads 1 in bit 1
-``spare_g44_tie``           ties read bit 0's address 0 term low, so    12.0
-                            ``ID`` reads 0 in bit 0
-``spare_g44_nand2_0``       ``~(read access & address 1 decode)``       0.5
-``spare_g44_nor2_1``        CONTROL read AND ``jet_enable``             1.4
-``spare_g44_aoi22``,        read bit 2 OR that term, into               4.7
-``spare_g44_inv_1``         ``read_data[2]``
-``spare_g44_buf_1``         ``QN`` to ``spare_g39``                     122.2
-``spare_g39_nor2_0``        load of ``send_allowed`` AND                5.1
-                            ``jet_enable``, into its mux
-==========================  ==========================================  ========
-
-The change touches 24 nets: 14 that exist (the 12 nets whose pins change,
-among them the reset, the address decodes and the flop's ``QN`` with its
-scan load, and the two groups' tie nets) and 10 new ones. That is the bound
-on nets rerouted. The inverter that drove the mux's load input of
-``send_allowed`` keeps its place and its input, and drives nothing. Every
-other net keeps its wires, the clock nets among them. ``make eco1-layout``
-routes the 24 nets in a scratch copy of the layout in which every other net
-is held as special wiring, and splices their wires into the layout, so no
-neighbour moves. ``build/eco1/spare_report.tsv`` lists each net's pins, span
-and routed length.
+Release 1.4 added ``jet_enable`` and the revision byte 0x02 as a metal-only
+change on release 1.3's layout, on the spare groups ``spare_g44`` and
+``spare_g39``. Release 1.5 carries both in its RTL and is laid out anew, so
+the spares are unused again. The change's scripts, patch and sign-off
+configuration stay in ``eco/`` and run at commit e7f9d3e, where this section
+maps each of its terms to a spare cell.
 
 18-lane build
 -------------
