@@ -203,3 +203,83 @@ regfile-gate-fault: $(REGFILE_GATE_DIR)/fault/obj/$(REGFILE_GATE_TOP)
 	else \
 		echo "regfile-gate-fault: the bench did not fail on the faulty file model, see $$log"; exit 1; \
 	fi
+
+# Register port bench
+# A bench of its own drives only the clocks, the resets and the register port, at 36 and 18 lanes.
+# The two-state runs deposit a held write in the bridge before each power-up. The four-state
+# simulator takes an unknown condition as false, so a power-up that is wholly unknown never lets a
+# held request reach the core. The four-state runs therefore start the power-up test from each
+# schedule in turn with nothing deposited, and once more with a held write of unknown data.
+CFG_PORT_TOP := cfg_port_tb
+CFG_PORT_SOURCES := tb/cfg_port_tb.sv
+CFG_PORT_DIR := build/cfg-port
+CFG_PORT18_DIR := build/cfg-port-lanes18
+CFG_PORT_RUNS := +test=held_request +test=power_up
+CFG_PORT_SCHEDULES := 0 1 2 3 4 5 6 7
+comma := ,
+CFG_PORT_FOUR_STATE_RUNS := +test=held_request \
+	$(foreach first,$(CFG_PORT_SCHEDULES),+test=power_up$(comma)+power_up_deposit=off$(comma)+first=$(first)) \
+	+test=power_up$(comma)+power_up_deposit=unknown_data
+CFG_PORT_VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --top-module $(CFG_PORT_TOP) \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN
+
+# Build the register port bench
+# $(1) is the build folder, $(2) more options of Verilator.
+define build_cfg_port
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+	@for file in $^; do test -f $$file || { echo "missing $$file"; exit 1; }; done
+	@mkdir -p $(1)/obj
+	@echo "building the register port bench in $(1)/obj"
+	verilator $(CFG_PORT_VERILATOR_FLAGS) $(2) -Mdir $(1)/obj -o $(CFG_PORT_TOP) $^ > $(1)/build.log 2>&1 \
+		|| { tail -n 30 $(1)/build.log; exit 1; }
+endef
+
+$(CFG_PORT_DIR)/obj/$(CFG_PORT_TOP): $(CFG_PORT_SOURCES) $(DESIGN_SOURCES)
+	$(call build_cfg_port,$(CFG_PORT_DIR),)
+
+$(CFG_PORT18_DIR)/obj/$(CFG_PORT_TOP): $(CFG_PORT_SOURCES) $(DESIGN_SOURCES)
+	$(call build_cfg_port,$(CFG_PORT18_DIR),-GLANES=18)
+
+.PHONY: bench-cfg-port bench-cfg-port-lanes18 four-state-cfg-port four-state-cfg-port-lanes18
+bench-cfg-port bench-cfg-port-lanes18: BENCH_TOP := $(CFG_PORT_TOP)
+bench-cfg-port bench-cfg-port-lanes18: BENCH_RUNS := $(CFG_PORT_RUNS)
+
+bench-cfg-port: $(CFG_PORT_DIR)/obj/$(CFG_PORT_TOP)
+	$(call run_bench,$(CFG_PORT_DIR))
+
+bench-cfg-port-lanes18: $(CFG_PORT18_DIR)/obj/$(CFG_PORT_TOP)
+	$(call run_bench,$(CFG_PORT18_DIR))
+
+# Run the register port entries in the four-state simulator, judged as run_four_state judges them
+# An entry's plusargs are joined by commas. $(1) is the build folder with the file list, $(2) more
+# options of the simulator.
+define run_cfg_port_four_state
+	@failed=0; total_start=$$(date +%s.%N); \
+	for run in $(CFG_PORT_FOUR_STATE_RUNS); do \
+		log=$(1)/four_state_$$(echo $${run#+} | tr -d '+' | tr '=,' '__').log; \
+		start=$$(date +%s.%N); \
+		$(SIMULATOR) sim -f $(1)/four_state.f --top $(CFG_PORT_TOP) $(2) --seed $(FOUR_STATE_SEED) \
+			--threads $(SIM_THREADS) $${run//,/ } +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		verdict=$$(awk '/^- (.*: Verilog \$$finish|S i m u l a t i o n)/ { exit } { line = $$0 } END { print line }' $$log); \
+		if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q "ERROR\|BENCH FAIL" $$log; then \
+			printf "%-52s pass  %6.2f s\n" "$$run" $$seconds; \
+		else \
+			printf "%-52s FAIL  %6.2f s  (exit %s, last line: %s) see %s\n" "$$run" $$seconds $$status "$$verdict" $$log; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	printf "four-state total %.2f s, %d of %d runs failed\n" $$(echo "$$(date +%s.%N) - $$total_start" | bc) $$failed \
+		$(words $(CFG_PORT_FOUR_STATE_RUNS)); \
+	test $$failed -eq 0
+endef
+
+$(CFG_PORT_DIR)/four_state.f $(CFG_PORT18_DIR)/four_state.f: $(CFG_PORT_SOURCES) $(DESIGN_SOURCES)
+	@mkdir -p $(@D)
+	@for file in $^; do test -f $$file || { echo "missing $$file"; exit 1; }; echo $$file; done > $@
+
+four-state-cfg-port: $(CFG_PORT_DIR)/four_state.f
+	$(call run_cfg_port_four_state,$(CFG_PORT_DIR),)
+
+four-state-cfg-port-lanes18: $(CFG_PORT18_DIR)/four_state.f
+	$(call run_cfg_port_four_state,$(CFG_PORT18_DIR),-G LANES=18)
