@@ -32,6 +32,9 @@ help:
 	@echo "make bench-lanes18    testbench runs on the 18-lane build, outside sign-off"
 	@echo "make four-state       four-state simulation of the workload and reset runs"
 	@echo "make four-state-lanes18  the same on the 18-lane build"
+	@echo "make bench-cfg-port   register port bench: requests held through a configuration reset, and power-ups"
+	@echo "make bench-cfg-port-lanes18  the same on the 18-lane build"
+	@echo "make four-state-cfg-port  the register port bench in four states (also four-state-cfg-port-lanes18)"
 	@echo "make synth            synthesis to $(BUILD)/synth/$(TOP).v"
 	@echo "make synth-lanes18    trial synthesis of the 18-lane build"
 	@echo "make layout           floorplan, power grid, placement, clock tree, routing, ECO and finish"
@@ -295,7 +298,8 @@ TEST_DIR := $(BUILD)/test
 TEST_JOBS := 8
 TEST_SIGNOFF_JOBS := 3
 TEST_EARLY_JOBS := 4
-TEST_PARTS := model signoff-bench bench-lanes18 regfile-gate regfile-gate-fault layout check-flow check-floorplan check-vt decap-report early equivalence
+TEST_PARTS := model signoff-bench bench-lanes18 regfile-gate regfile-gate-fault layout check-flow check-floorplan check-vt decap-report early equivalence \
+              bench-cfg-port bench-cfg-port-lanes18 four-state-cfg-port four-state-cfg-port-lanes18
 
 test:
 	@rm -rf $(TEST_DIR)
@@ -322,7 +326,8 @@ test:
 test-lanes: test-lane-function test-lane-layout test-lane-side
 test-lane-function: test-signoff-bench
 test-lane-layout: test-layout .WAIT test-check-flow .WAIT test-equivalence .WAIT test-check-floorplan test-check-vt test-decap-report
-test-lane-side: test-model test-bench-lanes18 test-regfile-gate test-regfile-gate-fault .WAIT test-early
+test-lane-side: test-model test-bench-lanes18 test-regfile-gate test-regfile-gate-fault .WAIT test-bench-cfg-port \
+                .WAIT test-bench-cfg-port-lanes18 .WAIT test-four-state-cfg-port .WAIT test-four-state-cfg-port-lanes18 .WAIT test-early
 
 # Mark a part passed with its time into the run
 define test_part
