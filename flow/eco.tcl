@@ -174,11 +174,15 @@ puts "eco: wires taken off $touched nets"
 # Take the wires off every net that the routing stage left in a violation
 set report [open $build_dir/route/route_drc.rpt]
 set violating {}
+set m5_boxes {}
 foreach line [split [read $report] \n] {
   if {[regexp {^\s*srcs:} $line]} {
     foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
       lappend violating $name
     }
+  }
+  if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)\s+on Layer M5} $line -> x0 y0 x1 y1]} {
+    lappend m5_boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * 1000)}}]
   }
 }
 close $report
@@ -195,10 +199,26 @@ foreach name [lsort -unique $violating] {
 }
 puts "eco: wires taken off [llength [lsort -unique $violating]] more nets named in the routing report, $rerouted of them still wired"
 
+# Keep M6 off each M5 violation while its nets are rerouted
+# At a register file's pin column an M6 supply stripe can leave a pin only the M6 track next to its
+# neighbour's, so the two via pads stand end to end on the one M5 track that reaches both pins, and
+# rerouting gives the same knot back. With M6 blocked 100 nm around it, the router leaves one pin on
+# M4 to another track. The blocks go again before the design is written.
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_blocks {}
+foreach box $m5_boxes {
+  lassign $box x0 y0 x1 y1
+  lappend m6_blocks [odb::dbObstruction_create $block $m6 [expr {$x0 - 100}] [expr {$y0 - 100}] [expr {$x1 + 100}] [expr {$y1 + 100}]]
+}
+puts "eco: M6 kept off [llength $m6_blocks] M5 violations of the routing report"
+
 # Route the changes
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 file delete -force $stage_dir/eco_drc.rpt
 detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
+foreach m6_block $m6_blocks {
+  odb::dbObstruction_destroy $m6_block
+}
 
 # Write the repaired design
 write_db $stage_dir/7_eco.odb
