@@ -16,7 +16,12 @@ from R12-1 on from one reading of release 1.2's decap and spare cells,
 held the same way, the rows from R13-1 on from one reading of release
 1.3's change to the file clock gates and the setup margin, and the rows from
 R14-1 on from one reading of release 1.4's metal-only change on the spares,
-held before the change was made. Each row gives the
+held before the change was made, whose runs are those of commit e7f9d3e.
+The rows R15-1 and R15-2 are two faults of the register port that
+simulation of the port found in releases 1.3 and 1.4, and the rows from
+R15-3 on come from one reading of release 1.5's change, held after the
+change was made, by a reader who had only the statement of work, the
+specification, the interface and the integration notes. Each row gives the
 failing case, its severity, the fix that the specification now carries or the
 reason for none, and the test or run that covers it. The runs are listed in
 ``runs/``, and the bench runs are named by their ``+test`` value.
@@ -496,11 +501,96 @@ reason for none, and the test or run that covers it. The runs are listed in
      - That run, and the ECO's ``frozen``, ``equiv`` and ``rtl`` checks (run
        record "Release 1.4").
 
-Release 1.4 changes these expectations of the testbench, in the patch
-``eco/jet_enable.patch`` only. No check is removed or weakened.
+   * - R15-1
+     - Releases 1.3 and 1.4: the master reads ``CONTROL``, samples
+       ``cfg_ack`` high and keeps ``cfg_req`` high for 6 more cycles,
+       while a configuration reset of three cycles falls just after the
+       sample. Once the core's acknowledge has fallen, the bridge takes the
+       held request as new and reads ``CONTROL`` again, and that
+       acknowledge answers the next request, a read of ``MASK_THRESHOLD``,
+       with 0x7. That read, or a write in its place, is never performed,
+       and a write driven during the hold is performed unasked.
+     - fault
+     - The bridge marks a request as answered when it raises ``cfg_ack``
+       and clears the mark when it sees ``cfg_req`` low. Its reset leaves
+       the mark, and no access starts while it is set.
+     - ``make bench-cfg-port`` (``held_request``, holds of 1 to 16 cycles
+       followed by a read, a write and changed inputs), at 36 and 18 lanes
+       and in the four-state simulator (run record "Release 1.5").
+   * - R15-2
+     - Releases 1.3 and 1.4: both resets low from power-up, the core out of
+       reset after 6 to 10 ns and the bridge's reset acting after 20 to
+       30 ns. The core takes the bridge's request as it powered up and
+       writes its power-up address and data, so ``CONTROL`` or
+       ``MASK_THRESHOLD`` reads a value that nobody wrote, and a four-state
+       run gives unknown read data and jet outputs.
+     - fault
+     - The core samples ``cfg_rst_n`` through a synchronizer of its own and
+       takes an access only once that reset is released and the request has
+       been seen low (``bridge_ready``). A core reset leaves the flag.
+     - ``make bench-cfg-port`` (``power_up``, the bridge's registers given
+       a bad power-up value) and ``make four-state-cfg-port`` (run record
+       "Release 1.5").
+   * - R15-3
+     - Release 1.5: the bridge's mark is unknown at power-up. A master that
+       holds ``cfg_req`` high from power-up is never served if the mark
+       powers up set, and a four-state run gives unknown ``cfg_ack``.
+     - fault
+     - No change to the design, because the bridge cannot tell this case
+       from a request held through a configuration reset. The interface
+       requires ``cfg_req`` low on at least one ``cfg_clk`` edge of the
+       configuration reset at power-up, where the mark clears.
+     - The four-state runs of ``make four-state-cfg-port`` hold
+       ``cfg_req`` low at power-up. No run holds it high.
+   * - R15-4
+     - Release 1.5: if ``bridge_ready`` changed only outside a core reset,
+       a flag that powered up set would let the core take the bridge's
+       power-up write on its first edge out of reset.
+     - risk
+     - The flag follows the core's copy of ``cfg_rst_n`` on every core
+       edge, in a core reset too, and the specification says so.
+     - ``make bench-cfg-port`` (``power_up``) with the core released before
+       the bridge's reset acts.
+   * - R15-5
+     - Release 1.5: a reset port that changes within the setup or hold window
+       of an edge can be taken one edge earlier or later, so the interface's
+       edge counts after a reset can be off by one.
+     - conflict
+     - The interface says that the counts can move by one edge in that
+       case.
+     - None. The simulator does not model metastability.
+   * - R15-6
+     - Release 1.5: ``cfg_clk`` may stop, but the configuration reset acts on
+       its edges. A reset pulse while it is stopped resets nothing.
+     - conflict
+     - The interface says that ``cfg_clk`` must run during a configuration
+       reset.
+     - The power-up runs of ``make bench-cfg-port`` start ``cfg_clk`` late
+       and release ``cfg_rst_n`` only after three of its edges.
+   * - R15-7
+     - Release 1.5: an access that the core took just before a core reset
+       has no stated outcome.
+     - conflict
+     - The core's acknowledge and read data are cleared by the request, not
+       by the reset, so the access is acknowledged once, and a write taken
+       so is undone by the reset. The interface says so.
+     - None that places a core reset inside that window. The ``core_reset``
+       runs cover a request waiting through the reset.
+   * - R15-8
+     - Release 1.5: the integration notes still gave release 1.3's figures
+       and release 1.4's views and spare cells.
+     - conflict
+     - The tables are written again from release 1.5's layout and the
+       release paragraphs rewritten.
+     - ``make integration-tables`` on release 1.5's layout (run record
+       "Release 1.5").
 
-- ``ID`` reads 0x474A4602, not 0x474A4601, because its low byte is the
-  design revision, 0x02 on the metal revision.
+The testbench patch ``tb/gambrel_jf_tb.patch`` changes these expectations
+of the frozen testbench, as release 1.4's patch did. No check is removed or
+weakened.
+
+- ``ID`` reads 0x474A4603, not 0x474A4601, because its low byte is the
+  design revision, 0x03 for release 1.5.
 - ``CONTROL`` resets to 0x7, not 0x3, in the registers run and in the first
   read after a core reset, because ``jet_enable`` resets to 1.
 - ``CONTROL``'s writable mask is 0x7, not 0x3, so the registers run's bit

@@ -319,7 +319,9 @@ Reset alone      Outcome
                  it. A request acknowledged before the reset and still held
                  high is not performed again. The core takes no access
                  until this reset has acted and been released, so the two
-                 resets may be released in either order at power-up.
+                 resets may be released in either order at power-up. Hold
+                 ``cfg_req`` low on at least one ``cfg_clk`` edge of this
+                 reset at power-up.
 ===============  ==========================================================
 
 Do not begin a core reset within three cycles before a set of jet words, or

@@ -4,7 +4,8 @@ Gambrel-JF interface
 Gambrel-JF has two clock domains. The core clock ``core_clk`` runs the rows
 in, the jets out and every register. The configuration clock ``cfg_clk`` runs
 only the register port's bridge. The clocks are asynchronous to each other.
-``cfg_clk`` may stop while no access is under way.
+``cfg_clk`` may stop while no access is under way. It must run during a
+configuration reset, which acts on its rising edges.
 
 Ports
 -----
@@ -157,7 +158,8 @@ Resets
 Each reset is asynchronous at its port and released synchronously inside
 its own domain. Each reset must be held low for at least three cycles of its
 own clock. It takes effect from the third rising edge of its clock after the
-port falls.
+port falls. A port that changes within the setup or hold window of an edge
+may be taken one edge earlier or later than the counts in this section.
 
 A core reset alone discards every event in flight, so none of them sends a
 jet. A reset that arrives while an event's words are leaving cuts the rest of
@@ -170,7 +172,9 @@ with its rows and not counted. A reset must not begin within three cycles
 before a set of jet words, or the set may be cut. A
 request that arrives during a core reset is not acknowledged until the reset
 has ended. An acknowledge that was already raised stays high, with its read
-data, until ``cfg_req`` falls, even through a core reset.
+data, until ``cfg_req`` falls, even through a core reset. An access that
+the core took before a core reset is acknowledged once, and a write taken so
+is undone by the reset.
 
 A configuration reset alone resets only the bridge: ``cfg_ack`` goes low and
 the core's registers keep their values. After it, the bridge starts no new
@@ -184,4 +188,7 @@ starts only after ``cfg_req`` has been seen low.
 
 The core takes no access from the bridge until the configuration reset has
 acted and been released, so the two resets may be released in either order
-at power-up.
+at power-up. Hold ``cfg_req`` low on at least one ``cfg_clk`` edge of the
+configuration reset at power-up, because the bridge starts a request only
+once it has seen ``cfg_req`` low since its last acknowledge, and its record
+of that is unknown at power-up.

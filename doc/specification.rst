@@ -231,11 +231,11 @@ until the configuration reset acts on the third ``cfg_clk`` edge, and
 therefore takes an access only after its copy of ``cfg_rst_n`` has shown the
 reset released and it has then seen the request low (``bridge_ready``). A
 configuration reset clears that flag and a core reset leaves it, so a request
-made during a core reset alone is served after it. The port rises only after
-the bridge's reset has acted, and the request changes only on ``cfg_clk``
-edges, 10 ns apart, while the core's copies of the port and of the request
-each lag by two core cycles. So the low request that opens the port is the
-one that the reset left.
+made during a core reset alone is served after it. The bridge's reset has
+acted by the first ``cfg_clk`` edge after the port rises, and the request
+stays low for at least two more edges, 20 ns, while the core's copies of the
+port and of the request each lag by two or three core cycles. So the low
+request that opens the port is the one that the reset left.
 
 The bridge marks a request as answered when it raises ``cfg_ack`` and clears
 the mark when it sees ``cfg_req`` low (``request_answered``). Its reset
