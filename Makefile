@@ -343,7 +343,7 @@ signoff:
 	rm -rf $(addprefix $(BUILD)/,src synth floorplan power_grid place cts route eco finish handoff scan_shift)
 	$(MAKE) layout bench-src
 	$(MAKE) check-flow check-floorplan check-straps check-vt decap-report decap-capacitance scan-shift four-state equivalence handoff
-	$(MAKE) chip-route bench-lanes18 four-state-lanes18
+	$(MAKE) chip-route bench-lanes18 four-state-lanes18 bench-cfg-port bench-cfg-port-lanes18 four-state-cfg-port four-state-cfg-port-lanes18
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Testbench record from a sign-off folder
