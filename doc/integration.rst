@@ -45,7 +45,7 @@ Bounding box        244.080 x 196.560 um
 Notch, lower left   73.440 x 69.120 um
 Notch inner corner  (73.440, 69.120) um
 Area of the L       42,900.2 um2
-Layout              finished DEF, sha256 0a1aea374799
+Layout              finished DEF, sha256 7b152940a6e3
 ==================  =================================
 
 .. generated-end outline
@@ -176,12 +176,12 @@ clock pins are listed apart, because the port budgets do not count from them.
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
 Clock         Corner  Registers  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Early, late mean (ps)  SRAM clock pins (ps)
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
-``core_clk``  SS      27307      250.2     264.0      281.4     31.2       244.1, 283.9           241.9 to 276.6
-``core_clk``  TT      27307      190.3     202.0      216.3     26.0       187.2, 216.8           183.0 to 209.8
-``core_clk``  FF      27307      155.3     166.9      179.4     24.1       155.0, 178.8           150.0 to 171.7
-``cfg_clk``   SS      59         54.1      54.4       54.6      0.5        49.7, 59.1             none
-``cfg_clk``   TT      59         39.7      40.0       40.3      0.6        36.7, 43.3             none
-``cfg_clk``   FF      59         32.0      32.2       32.6      0.7        29.7, 34.8             none
+``core_clk``  SS      27311      268.6     280.2      288.6     20.0       259.3, 301.0           256.2 to 284.9
+``core_clk``  TT      27311      201.6     210.0      219.3     17.7       194.8, 225.2           189.5 to 213.4
+``core_clk``  FF      27311      163.1     170.5      180.8     17.6       158.4, 182.6           152.4 to 173.2
+``cfg_clk``   SS      60         55.5      55.8       56.3      0.8        50.9, 60.7             none
+``cfg_clk``   TT      60         40.6      40.9       41.5      0.9        37.5, 44.3             none
+``cfg_clk``   FF      60         32.5      32.9       33.6      1.1        30.3, 35.5             none
 ============  ======  =========  ========  =========  ========  =========  =====================  ====================
 
 .. generated-end clocks
@@ -343,20 +343,28 @@ as a whole inverts. Chains 0 to 38 shift on ``core_clk`` and chain 39 on
 Chains    Clock         Flops in each  Ports
 ========  ============  =============  =================================
 0         ``core_clk``  701            ``scan_in[0]``, ``scan_out[0]``
-1 to 4    ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
-5         ``core_clk``  701            ``scan_in[5]``, ``scan_out[5]``
-6 to 10   ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
-11        ``core_clk``  701            ``scan_in[11]``, ``scan_out[11]``
-12 to 15  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
-16        ``core_clk``  701            ``scan_in[16]``, ``scan_out[16]``
-17 to 21  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
-22        ``core_clk``  701            ``scan_in[22]``, ``scan_out[22]``
-23 to 26  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
-27        ``core_clk``  701            ``scan_in[27]``, ``scan_out[27]``
-28 to 32  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
-33        ``core_clk``  701            ``scan_in[33]``, ``scan_out[33]``
-34 to 38  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
-39        ``cfg_clk``   59             ``scan_in[39]``, ``scan_out[39]``
+1 to 2    ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+3         ``core_clk``  701            ``scan_in[3]``, ``scan_out[3]``
+4 to 6    ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+7         ``core_clk``  701            ``scan_in[7]``, ``scan_out[7]``
+8 to 9    ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+10        ``core_clk``  701            ``scan_in[10]``, ``scan_out[10]``
+11 to 13  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+14        ``core_clk``  701            ``scan_in[14]``, ``scan_out[14]``
+15 to 16  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+17        ``core_clk``  701            ``scan_in[17]``, ``scan_out[17]``
+18 to 20  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+21        ``core_clk``  701            ``scan_in[21]``, ``scan_out[21]``
+22 to 23  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+24        ``core_clk``  701            ``scan_in[24]``, ``scan_out[24]``
+25 to 27  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+28        ``core_clk``  701            ``scan_in[28]``, ``scan_out[28]``
+29 to 30  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+31        ``core_clk``  701            ``scan_in[31]``, ``scan_out[31]``
+32 to 34  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+35        ``core_clk``  701            ``scan_in[35]``, ``scan_out[35]``
+36 to 38  ``core_clk``  700            ``scan_in[n]``, ``scan_out[n]``
+39        ``cfg_clk``   60             ``scan_in[39]``, ``scan_out[39]``
 ========  ============  =============  =================================
 
 .. generated-end chains
