@@ -8,24 +8,16 @@ resets and scan on its top edge. This page gives what you need to place it,
 power it, clock it and time it. The ports and registers are in the interface
 document, and the function is in the specification.
 
-The figures come from the layout of release 1.3, the layout that ``make
-signoff`` built in a clean clone for sign-off 11 (record "Release 1.3"),
-and from the hand-off views that ``make handoff`` wrote from it. Release 1.3
-keeps release 1.2's outline, pins, ports, constraints, clock gating, decap
-and spare cells. It drives each SRAM clock gate from a buffer of its own and
-repairs setup to a margin, so the clock insertion delays, the SRAM clock
-pins and the timing models given here are release 1.3's. The tables marked
-as generated are written by ``make integration-tables``
-(``scripts/integration_tables.py``) from the finished DEF, the scan chain
-file and the clock reports.
-
-Release 1.4 is a metal revision of release 1.3's layout. It changes only
-wires and the connections of 11 spare cells, so the outline, pins, cells,
-clock tree and supplies given here hold for it too. Its hand-off views are
-written from its own layout by ``make eco1-checks`` into
-``build/eco1/handoff/``, and its abstract and timing models are committed in
-``handoff/eco1/``. Take release 1.4's views for a chip that uses
-``jet_enable`` or the revision byte, and release 1.3's for the base layout.
+The figures come from the layout of release 1.5 that ``make layout`` built
+at 23:56 on 23 December 2026 (DEF sha256 7b152940a6e3, record "Release
+1.5"), and from the hand-off views that ``make handoff`` wrote from it.
+Release 1.5 is laid out anew from RTL that carries ``jet_enable`` and the
+register port's reset handling, and keeps release 1.3's outline, pins,
+ports, constraints, clock gating, decap and spare cells, so the clock
+insertion delays, the scan chains and the timing models given here are its
+own. The tables marked as generated are written by ``make
+integration-tables`` (``scripts/integration_tables.py``) from the finished
+DEF, the scan chain file and the clock reports.
 
 Outline and placement
 ---------------------
@@ -186,11 +178,11 @@ Clock         Corner  Registers  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Early
 
 .. generated-end clocks
 
-Release 1.3's registers see ``core_clk`` a little earlier than release
-1.2's, and closer together: the mean insertion delay is 264.0 ps at SS,
-202.0 ps at TT and 166.9 ps at FF, against 266.5, 203.9 and 168.4 ps, and
-the skew is 31.2 ps at SS against 47.1 ps. Take the new figures, and the
-hand-off models of release 1.3 in ``handoff/``, which carry them.
+Release 1.5's registers see ``core_clk`` later than release 1.3's, and
+closer together: the mean insertion delay is 280.2 ps at SS, 210.0 ps at TT
+and 170.5 ps at FF, against 264.0, 202.0 and 166.9 ps, and the skew is
+20.0 ps at SS against 31.2 ps. Take the new figures, and the hand-off models
+of release 1.5 in ``handoff/``, which carry them.
 
 Each SRAM clock pin is placed against the registers that launch into its
 port (address, data and enable), not against the mean, because the earliest
@@ -425,14 +417,7 @@ gates and tie cells are dont_touch, so no repair resized, moved or removed
 them. The spare flops are left free for the clock tree and stand on the 40
 chains like every other flop, so the block stays full scan.
 
-Release 1.4 uses 11 spare cells of two groups: ``spare_g44`` at the
-register port (its ``flop``, ``oai22``, ``nor2_0``, ``nor2_1``, ``inv_0``,
-``inv_1``, ``nand2_0``, ``aoi22``, ``xor2`` and ``buf_1``, and its tie net
-now also holds one input of the read logic low) and ``spare_g39`` beside
-``send_allowed`` (its ``nor2_0``). ``spare_g44`` has ``nand2_1`` and
-``buf_0`` left, ``spare_g39`` all but ``nor2_0``, and the other 47 groups
-are whole. The specification's section on the metal revision maps each
-term to its cell.
+Release 1.5 uses no spare cell, so all 49 groups are whole.
 
 To make a metal-only change, take the group nearest the logic that changes.
 Disconnect the inputs of the gate that you use from ``spare_gNN_low`` and

@@ -60,7 +60,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset port is sampled by its own two-flop synchronizer and then used synchronously"
+reason = "each reset port is sampled by a two-flop synchronizer in its own domain and then used synchronously, and cfg_rst_n also by one in the core domain whose output only holds off the register port's accesses until the bridge is out of reset"
 
 # Register port
 [[crossing]]
