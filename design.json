@@ -71,7 +71,8 @@
       "+test=cfg_reset",
       "+test=registers",
       "+test=jet_enable",
-      "+test=sample_edge"
+      "+test=sample_edge",
+      "+test=cfg_reset_request"
     ],
     "timescale": "1ns/1ps"
   },

@@ -19,9 +19,10 @@ R14-1 on from one reading of release 1.4's metal-only change on the spares,
 held before the change was made, whose runs are those of commit e7f9d3e.
 The rows R15-1 and R15-2 are two faults of the register port that
 simulation of the port found in releases 1.3 and 1.4, and the rows from
-R15-3 on come from one reading of release 1.5's change, held after the
-change was made, by a reader who had only the statement of work, the
-specification, the interface and the integration notes. Each row gives the
+R15-3 to R15-8 come from one reading of release 1.5's change, held after
+the change was made, by a reader who had only the statement of work, the
+specification, the interface and the integration notes. R15-9 comes from
+the mutant check of sign-off 15. Each row gives the
 failing case, its severity, the fix that the specification now carries or the
 reason for none, and the test or run that covers it. The runs are listed in
 ``runs/``, and the bench runs are named by their ``+test`` value.
@@ -584,6 +585,20 @@ reason for none, and the test or run that covers it. The runs are listed in
        release paragraphs rewritten.
      - ``make integration-tables`` on release 1.5's layout (run record
        "Release 1.5").
+   * - R15-9
+     - Releases 1.3 and 1.4, and the mutant check on release 1.5: a write
+       raised just after ``cfg_rst_n`` falls and dropped before the reset
+       ends is performed, because the bridge starts it on its next edge,
+       before its reset acts, and the core takes it. The port takes a
+       transfer while the logic behind it is in reset. On release 1.5 the
+       mutants that hold the core's copy of ``cfg_rst_n`` released or
+       ``bridge_ready`` set survived every bench run.
+     - fault
+     - Release 1.5's ``bridge_ready`` clears two core cycles after the port
+       falls, before the bridge can start a request. The interface states
+       the outcome.
+     - Bench ``cfg_reset_request``, which fails on release 1.4's sources and
+       on both mutants (run record "Release 1.5").
 
 The testbench patch ``tb/gambrel_jf_tb.patch`` changes these expectations
 of the frozen testbench, as release 1.4's patch did. No check is removed or
@@ -605,3 +620,6 @@ weakened.
   low, and fails on any word from it, as it still fails on part of an
   event's words.
 
+
+The patch also adds three runs: ``jet_enable`` and ``sample_edge`` (release
+1.4's) and ``cfg_reset_request`` (R15-9).

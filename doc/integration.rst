@@ -308,7 +308,8 @@ Reset alone      Outcome
                  starts no new request until it sees the core's acknowledge
                  low. A write cut by the reset may or may not have taken
                  effect. A request raised during the reset is served after
-                 it. A request acknowledged before the reset and still held
+                 it if ``cfg_req`` is still high, and never performed if
+                 ``cfg_req`` has fallen. A request acknowledged before the reset and still held
                  high is not performed again. The core takes no access
                  until this reset has acted and been released, so the two
                  resets may be released in either order at power-up. Hold

@@ -182,7 +182,8 @@ request until it sees the core's acknowledge low, so an access cut by the
 reset is completed or abandoned inside the core before the next one starts.
 A write cut by a configuration reset may or may not have taken effect, and
 the bridge serves it again if ``cfg_req`` is still high. A request raised
-during it is served after it ends. A request that was acknowledged before
+during it is served after it ends if ``cfg_req`` is still high, and never
+performed if ``cfg_req`` has fallen by then. A request that was acknowledged before
 the reset and is still held high is not performed again, and the next access
 starts only after ``cfg_req`` has been seen low.
 
