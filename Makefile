@@ -170,7 +170,7 @@ HANDOFF_CHECK_LIB_FF ?= $(HANDOFF_DIR)/$(TOP)_FF.lib
 HANDOFF_CHECK_MODES ?= func shift
 HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
 HANDOFF_CHECK_TOLERANCE ?= 2
-HANDOFF_CHECK_REFERENCE ?= runs/signoff-12-slack.txt
+HANDOFF_CHECK_REFERENCE ?= runs/signoff-15-slack.txt
 HANDOFF_CHECK_TIMING := $(foreach mode,$(HANDOFF_CHECK_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
                           $(HANDOFF_CHECK_DIR)/timing_$(mode)_$(corner).tsv))
 HANDOFF_CHECK_MODELS := $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/model_$(corner).passed)

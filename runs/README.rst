@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run below was made on 21 December 2026, or on 22 December where the
+Each run below was made on 21 December 2026, or on a later day where the
 row says so, in the build folder of this repository or of a clean clone. Times name the run. Slack is the flow's own figure on extracted
 wires unless a row says otherwise. Setup is at SS (0.63 V, 100 C) and hold at
 FF, with 5% derates and 10% on the SRAMs. Figures that rest on the SRAMs'
@@ -405,18 +405,47 @@ before and after them, and the load that every timed run saw.
      - 0
      - 19,426 cells
      - ``release-1.4.rst``
+   * - Layout 23:49, 23 December
+     - ``make layout`` of release 1.5 (commit 3e0c770): stopped in the ECO
+       stage
+     - +21.10, router
+     - 0
+     - 0.00, router
+     - 0
+     - 6
+     - n/a
+     - ``release-1.5.rst``
+   * - Layout 23:56, 23 December
+     - ``make layout`` with M6 kept off the M5 violations during the ECO
+       stage's reroute
+     - +20.98, router
+     - 0
+     - +9.80, router
+     - 0
+     - 0
+     - 19,337 cells
+     - ``release-1.5.rst``
+   * - Sign-off 15 layout 00:21, 24 December
+     - ``make signoff`` of release 1.5 (commit e44fccc): same DEF as 23:56;
+       then the release run of commit 612a9a8
+     - +28.45, sign-off
+     - 0
+     - +9.69, sign-off
+     - 0
+     - 0
+     - 19,337 cells
+     - ``release-1.5.rst``
 
 Picture
 -------
 
-``layout.png`` is release 1.4's layout of 12:22 on 23 December 2026, the
-ECO's layout, whose DEF equals that of sign-off 14's ECO layout of 13:13
-(sha256 ``76546b7ce062``), drawn by ``make picture`` with ``PICTURE_DEF`` set
-to its DEF. The standard cells are coloured by unit, the
+``layout.png`` is release 1.5's layout of 23:56 on 23 December 2026 (DEF
+sha256 ``7b152940a6e3``, the same as sign-off 15's layout of 00:21), drawn
+by ``make picture``. The standard cells are coloured by unit, the
 decap cells in mint and the spare groups as black squares of at least
 2.5 um, the SRAMs by role and the ports by group, with the supply grid and
 the signal wires left out; the legend is in the picture.
-77,241 of the 105,899 logic cells carry no hierarchical name (75,006 named
-``_N_`` and 2,235 ``remapN``) and took their unit from the cells that they
-drive or touch, and 15 have none (0.01%), against a limit of 1%. Each pixel shows the unit with most cell area around it, so
+77,136 of the 105,799 logic cells carry no hierarchical name (75,224 named
+``_N_`` and 1,912 ``remapN``) and took their unit from the cells that they
+drive or touch, and 0.02% have none, against a limit of 1%. Each pixel shows the unit with most cell area around it, so
 buffers scattered among a unit's cells seldom show.
