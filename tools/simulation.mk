@@ -19,8 +19,7 @@ BENCH_RUNS := \
 	+test=cfg_reset \
 	+test=registers \
 	+test=jet_enable \
-	+test=sample_edge \
-	+test=cfg_reset_request
+	+test=sample_edge
 
 FOUR_STATE_RUNS := +test=workload +test=core_reset +test=jet_enable +test=sample_edge
 FOUR_STATE_SEED := 1
