@@ -71,8 +71,7 @@
       "+test=cfg_reset",
       "+test=registers",
       "+test=jet_enable",
-      "+test=sample_edge",
-      "+test=cfg_reset_request"
+      "+test=sample_edge"
     ],
     "timescale": "1ns/1ps"
   },

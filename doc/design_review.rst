@@ -597,8 +597,9 @@ reason for none, and the test or run that covers it. The runs are listed in
      - Release 1.5's ``bridge_ready`` clears two core cycles after the port
        falls, before the bridge can start a request. The interface states
        the outcome.
-     - Bench ``cfg_reset_request``, which fails on release 1.4's sources and
-       on both mutants (run record "Release 1.5").
+     - Bench ``cfg_reset``, whose last part raises these requests and fails
+       on release 1.4's sources and on both mutants (run record "Release
+       1.5").
 
 The testbench patch ``tb/gambrel_jf_tb.patch`` changes these expectations
 of the frozen testbench, as release 1.4's patch did. No check is removed or
@@ -621,5 +622,7 @@ weakened.
   event's words.
 
 
-The patch also adds three runs: ``jet_enable`` and ``sample_edge`` (release
-1.4's) and ``cfg_reset_request`` (R15-9).
+The patch also adds the runs ``jet_enable`` and ``sample_edge`` (release
+1.4's), and ends the ``cfg_reset`` run with requests raised during a
+configuration reset (R15-9), since the sign-off command takes at most
+twelve runs.
