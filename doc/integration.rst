@@ -260,13 +260,13 @@ any cell:
   and hold arcs of the inputs already hold the block's 5% derates and the 10%
   derate on the SRAMs.
 
-With these derates the one-instance top gives every port group within 0.72 ps
-of the flat analysis at SS, TT and FF (run record "Hand-off views", section
-"Read-back on the layout of release 1.3"). Without them, on release 1.0's
+With these derates the one-instance top gives every port group within 0.67 ps
+of the flat analysis at SS, TT and FF on release 1.5's layout (``make
+handoff-check``, run record "Release 1.5"). Without them, on release 1.0's
 layout, the jet outputs read up to 22.7 ps and the register outputs up to
-12.1 ps better than the netlist, at SS, for setup and for hold alike (same
-record, section "One-instance top"); that run was not repeated on releases
-1.1 to 1.3. The model leaves out the path exceptions inside the
+12.1 ps better than the netlist, at SS, for setup and for hold alike (run
+record "Hand-off views", section "One-instance top"); that run was not
+repeated on later releases. The model leaves out the path exceptions inside the
 block that end on a register, which touch no port arc.
 
 Each corner has its own SDCs, because each port budget counts from the
@@ -275,10 +275,10 @@ differs between corners. Time each corner with its own SDC. The SDCs time the
 outputs against that register's clock pin (``-reference_pin``). OpenSTA, which sign-off uses, takes that pin's late
 arrival for the setup of an output and its early arrival for the hold. The
 flat output slacks of the SDCs are therefore optimistic against a chip-side
-clock at the mean with the same derates, by 40.3 ps for setup and 39.9 ps
-for hold on the jet outputs at SS, and by 9.8 and 9.4 ps on the register
-outputs. The run record "Hand-off views", section "Read-back on the layout
-of release 1.3", gives these figures for every corner.
+clock at the mean with the same derates, by 43.2 ps for setup and 42.7 ps
+for hold on the jet outputs at SS, and by 10.2 and 9.7 ps on the register
+outputs, on release 1.5's layout. At TT they are 32.0, 31.3, 7.2 and 6.6 ps,
+and at FF 24.2, 23.8, 5.5 and 5.1 ps.
 Judge the outputs on the models with your own clock.
 
 Resets

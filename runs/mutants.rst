@@ -139,3 +139,16 @@ inside sign-offs 9 and 10 (ended 00:50 and 02:16 on 23 December), with the
 same 25 of 30 and 19 of 20. Every verdict of sign-off 9's ``mutants.csv`` equals the run of 21:12,
 and the analysis of survivor 17 again asserted its miter in frame 0
 (``runs/mutants-retry.txt``). The row stays open.
+
+Release 1.5 changes the RTL, so the check draws a new set of mutants.
+Sign-off 15 (commit e44fccc) caught 24 of 30 and 19 of 20. Survivors 1, 21,
+29 and 30 are release 1.0's survivors above (the sorter's ``next_empty[2]``,
+the fit accumulator's odd-row clock inverted, the density multiple in lane
+22 and ``pair_valid``'s reset value), and survivor 18 holds a line buffer
+file clock gate's test pin at 1, the case of the 'tool:' row. Survivor 15
+held the core's copy of ``cfg_rst_n`` released and control survivor 103 held
+``bridge_ready`` set. No bench run raised a request while the configuration
+reset was low, so neither showed. The ``cfg_reset`` run now ends with such
+requests (record "Release 1.5"), and the release run of commit 62688e5
+caught both with it: 25 of 30 and 20 of 20, the same five survivors of the
+same two kinds as at releases 1.1 to 1.4. The row stays open.
