@@ -66,6 +66,18 @@ its flow gate about 25 s in the working folder. With the side lane at 340 s
 of 30 minutes. The landing CI gives the measured total; no whole ``make
 test`` was run here.
 
+Release 1.5 run
+---------------
+
+``env HOME=$(mktemp -d) .ci/run`` in a clean clone of commit b235bf3 took
+672 s and exited 0, ending at 02:41 on 24 December 2026, with no other run
+on the machine: all sixteen parts passed (excerpt in
+``runs/ci-release-1.5.txt``). The metal revision's lane is gone, and the
+four register port bench parts run in the side lane before the early run,
+which they delay to 481 s. The sign-off part (lock to mutants) ended
+SIGNOFF PARTIAL with the mutant check open on its 'tool:' row at 25 of 30
+and was the longest lane at 672 s. The layout part passed after 235 s.
+
 Where the time went
 -------------------
 
