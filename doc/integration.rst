@@ -310,11 +310,11 @@ Reset alone      Outcome
                  effect. A request raised during the reset is served after
                  it if ``cfg_req`` is still high, and never performed if
                  ``cfg_req`` has fallen. A request acknowledged before the reset and still held
-                 high is not performed again. The core takes no access
-                 until this reset has acted and been released, so the two
-                 resets may be released in either order at power-up. Hold
-                 ``cfg_req`` low on at least one ``cfg_clk`` edge of this
-                 reset at power-up.
+                 high is not performed again. Hold both resets low from
+                 power-up. The core takes no access until this reset has
+                 acted and been released, so the two resets may then be
+                 released in either order. Hold ``cfg_req`` low on at least
+                 one ``cfg_clk`` edge of this reset at power-up.
 ===============  ==========================================================
 
 Do not begin a core reset within three cycles before a set of jet words, or

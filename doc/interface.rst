@@ -187,9 +187,9 @@ performed if ``cfg_req`` has fallen by then. A request that was acknowledged bef
 the reset and is still held high is not performed again, and the next access
 starts only after ``cfg_req`` has been seen low.
 
-The core takes no access from the bridge until the configuration reset has
-acted and been released, so the two resets may be released in either order
-at power-up. Hold ``cfg_req`` low on at least one ``cfg_clk`` edge of the
-configuration reset at power-up, because the bridge starts a request only
-once it has seen ``cfg_req`` low since its last acknowledge, and its record
-of that is unknown at power-up.
+Hold both resets low from power-up. The core takes no access from the
+bridge until the configuration reset has acted and been released, so the two
+resets may then be released in either order. Hold ``cfg_req`` low on at
+least one ``cfg_clk`` edge of the configuration reset at power-up, because
+the bridge starts a request only once it has seen ``cfg_req`` low since its
+last acknowledge, and its record of that is unknown at power-up.
