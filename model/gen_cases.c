@@ -558,6 +558,18 @@ static void make_edges(void)
 /* Lower ET of each sorter pair, with complementary bits in the two events */
 static const unsigned pair_low_et[2] = { 682, 341 };
 
+/* ET of the jets on bins 32 and 35 of a half ring and of the lower jet, if
+   any, on another bin of the same half ring */
+static const unsigned top_pair_et[4][3] = {
+    { 900, 700, 300 }, { 600, 800, 250 }, { 500, 450, 0 }, { 400, 650, 0 }
+};
+static const int top_pair_other_bin[4] = { 12, 20, 0, 0 };
+
+static int top_pair_ring(int i)
+{
+    return 3 + 7 * i;
+}
+
 /* Place isolated single towers, each 6 bins apart in its ring */
 static void add_towers(gambrel_map tower, int count, int first_value, int step)
 {
@@ -672,6 +684,25 @@ static void make_extremes(void)
             add_tower(*tower, 2 + 5 * i, first + 3 * (1 - pair % 2), 1000 - 20 * i);
         }
     }
+
+    /* Let the two jets of the last two candidate lanes beat every other jet
+       of their half ring, so that the sorter inserts both above the best of
+       lanes 0 to 15. Bins 32 and 35 of a half ring fall in lanes 16 and 17.
+       Two half rings also hold a lower jet in lanes 0 to 15, which then takes
+       the third place of the batch; the other two hold none. Event 19 uses
+       the even half and event 20 the odd half. */
+    for (e = 0; e < 2; e++) {
+        tower = new_event(&default_settings);
+        for (i = 0; i < 4; i++) {
+            int ring = top_pair_ring(i);
+            int base = 36 * e;
+
+            add_tower(*tower, ring, base + 32, top_pair_et[i][0]);
+            add_tower(*tower, ring, base + 35, top_pair_et[i][1]);
+            if (top_pair_et[i][2] != 0)
+                add_tower(*tower, ring, base + top_pair_other_bin[i], top_pair_et[i][2]);
+        }
+    }
     finish_case();
 
     require(current.debug[0].fit.event_total == 0 && current.jets[0][0] == 0,
@@ -716,6 +747,35 @@ static void make_extremes(void)
     }
     require(met == 12 && (pair_low_et[0] ^ pair_low_et[1]) == 1023,
             "extremes: both jets of every sorter pair are sent, the lower ones with complementary ET bits");
+
+    /* Check that every jet of events 19 and 20 is sent with its tower's ET and
+       that both jets of lanes 16 and 17 beat every other seed of their half ring */
+    met = 0;
+    for (e = 0; e < 2; e++) {
+        const struct gambrel_debug *debug = &current.debug[19 + e];
+        int base = 36 * e;
+        int jets = 0;
+
+        for (i = 0; i < 4; i++) {
+            int ring = top_pair_ring(i);
+            int bins[3] = { base + 32, base + 35, base + top_pair_other_bin[i] };
+            unsigned lower = top_pair_et[i][0] < top_pair_et[i][1] ? top_pair_et[i][0] : top_pair_et[i][1];
+            int count = top_pair_et[i][2] != 0 ? 3 : 2;
+            int ok = 1;
+
+            for (p = 0; p < count; p++)
+                ok = ok && is_reported(19 + e, ring, bins[p])
+                     && gambrel_jet_et(debug->pass3, ring, bins[p]) == top_pair_et[i][p];
+            for (p = base; p < base + 32; p++)
+                if (debug->seeds3[ring][p])
+                    ok = ok && gambrel_jet_et(debug->pass3, ring, p) < lower;
+            met += ok;
+            jets += count;
+        }
+        met += debug->seed_count3 == jets && jets <= GAMBREL_JETS;
+    }
+    require(met == 10,
+            "extremes: both jets of lanes 16 and 17 beat the rest of their half ring, and every jet is sent");
 }
 
 /* Settings that change from event to event */
