@@ -152,3 +152,28 @@ reset was low, so neither showed. The ``cfg_reset`` run now ends with such
 requests (record "Release 1.5"), and the release run of commit 62688e5
 caught both with it: 25 of 30 and 20 of 20, the same five survivors of the
 same two kinds as at releases 1.1 to 1.4. The row stays open.
+
+A fault outside the draw
+------------------------
+
+``jet_sorter.v`` line 328 with ``x > 2`` in place of ``x >= 2``, so that
+place 2 of the sorted batch never takes the compare of place 0
+(``low_two_before``). When both jets of the pair from candidate lanes 16 and
+17 beat every key of lanes 0 to 15, place 2 then takes the pair's lower jet a
+second time in place of the best of lanes 0 to 15. A port shows it only when
+such a half ring (its two best jets on bins 32 to 35 of the half, one in each
+lane) also has the repeated or the lost jet among the 12 reported. No case of
+commit 653da14 brought the fault to a port: with those cases, a bench built on
+a scratch copy of the RTL with only this line changed passed all 12 runs at 36
+and at 18 lanes. The other parts of ``make test`` were not run on that copy.
+It is a change of the source's text, not one of the mutant check's stuck-at
+faults, and none of the check's survivors on release 1.5 lies on this line.
+
+Commit 689535b adds events 19 and 20 to the ``extremes`` case (model README,
+Cases). On 24 December, from 19:40 to 20:05, the same scratch copy, whose
+other lines equal the RTL of commit 689535b, ran the ``extremes`` run with the
+new cases, which ended BENCH FAIL with 2 errors at each lane count, on events
+19 and 20. At 36 lanes the first jet word of event 19 reads ET 900, 800, 700 and 700 where 900, 800, 700 and 650 are expected, the jet of
+ET 700 at ring 3, bin 35 coming twice; event 20 shows the same at bin 71. The
+unchanged RTL passed the same run with 21 events compared at both lane
+counts, and ``make bench`` and ``make bench-lanes18`` passed all 12 runs.
